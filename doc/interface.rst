@@ -424,7 +424,9 @@ Resets
 
 Each reset returns its own domain to the reset state and leaves the other domains running.
 Every port that a domain serves refuses transfers while that domain is in reset, and each half
-of a crossing stays cleared until the other half has seen it clear.
+of a crossing stays cleared until the other half has seen it clear. Each half also stays
+cleared while it sees the other domain's reset pin low, so that a short reset of one domain at
+power-up cannot end the clearing before the other domain has left its unknown state.
 
 .. list-table::
    :header-rows: 1

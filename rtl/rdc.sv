@@ -403,6 +403,7 @@ module rdc #(
   rdc_cdc_bridge u_bridge (
     .hclk           (hclk_int),
     .hclk_rst       (hclk_rst),
+    .hclk_rst_n     (hclk_rst_n),
     .h_launch       (h_launch),
     .h_launch_addr  (h_launch_addr),
     .h_launch_write (h_launch_write),
@@ -415,6 +416,7 @@ module rdc #(
     .h_events       (h_events),
     .sclk           (clk_ctrl),
     .sclk_rst       (sclk_rst),
+    .sclk_rst_n     (sclk_rst_n),
     .s_req_valid    (s_req_valid),
     .s_req_addr     (s_req_addr),
     .s_req_write    (s_req_write),

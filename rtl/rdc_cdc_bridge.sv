@@ -5,6 +5,7 @@
 module rdc_cdc_bridge (
   input  logic        hclk,
   input  logic        hclk_rst,
+  input  logic        hclk_rst_n,
   input  logic        h_launch,
   input  logic [15:0] h_launch_addr,
   input  logic        h_launch_write,
@@ -18,6 +19,7 @@ module rdc_cdc_bridge (
 
   input  logic        sclk,
   input  logic        sclk_rst,
+  input  logic        sclk_rst_n,
   output logic        s_req_valid,
   output logic [15:0] s_req_addr,
   output logic        s_req_write,
@@ -62,6 +64,8 @@ module rdc_cdc_bridge (
   logic        h_down_seen;
   logic        h_answer_seen;
   logic        h_request_seen;
+  logic        s_pin_reset_seen;
+  logic        h_pin_reset_seen;
 
   // Into hclk
   rdc_sync u_sync_s_clear (
@@ -97,6 +101,24 @@ module rdc_cdc_bridge (
     .rst (1'b0),
     .d   (s_event_toggle),
     .q   (s_event_seen)
+  );
+
+  // Reset pins of the other half
+  // At power-up the answers and their synchronizers start unknown, and the sclk reset can end
+  // before the hclk half has settled. Each half therefore keeps its clear flag up for as long
+  // as it sees the other domain's reset pin low.
+  rdc_sync u_sync_sclk_reset (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (!sclk_rst_n),
+    .q   (s_pin_reset_seen)
+  );
+
+  rdc_sync u_sync_hclk_reset (
+    .clk (sclk),
+    .rst (1'b0),
+    .d   (!hclk_rst_n),
+    .q   (h_pin_reset_seen)
   );
 
   // Into sclk
@@ -174,7 +196,7 @@ module rdc_cdc_bridge (
       h_clear <= 1'b1;
       h_down <= 1'b1;
     end else begin
-      h_clear <= h_clear & !s_answer_seen;
+      h_clear <= (h_clear & !s_answer_seen) | s_pin_reset_seen;
       h_down <= h_down & (h_clear | s_answer_seen);
     end
   end
@@ -221,7 +243,7 @@ module rdc_cdc_bridge (
       s_down <= 1'b1;
       s_req_valid <= 1'b0;
     end else begin
-      s_clear <= s_clear & !h_answer_seen;
+      s_clear <= (s_clear & !h_answer_seen) | h_pin_reset_seen;
       s_down <= s_down & (s_clear | h_answer_seen);
 
       // A clear from hclk drops a running request, so the controller abandons it unanswered

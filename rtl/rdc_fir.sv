@@ -1,9 +1,10 @@
 // Equalizer FIR, four phases per cycle, with the detector output registers.
 // Each tap arrives from its column copy as five radix-4 Booth digits, so a product is five
 // partial-product rows of nine bits and every phase sums 5 * FIR_TAPS rows in a carry-save tree.
-// The terms that depend on the taps alone (the Booth negation bits, the sign-extension constant
-// and the rounding half) are summed once per cycle for all four phases and join the trees in
-// stage 3. Stage 4 resolves the sum, rounds and saturates, and stage 5 applies the valid bit.
+// A digit's negation bit rides in the empty low bits of the tap's next row. The terms that depend
+// on the taps alone (the last digits' negation bits, the sign-extension constant and the
+// rounding half) are summed once per cycle for all four phases and join the trees in stage 3.
+// Stage 4 resolves the sum, rounds and saturates, and stage 5 applies the valid bit.
 module rdc_fir #(
   parameter int FIR_TAPS = 8
 ) (
@@ -81,20 +82,19 @@ module rdc_fir #(
     end
   end
 
-  // Tap-only terms, one row per tap because the negation bits of a tap never overlap
-  logic [WIDTH-1:0] negation_row;
+  // Tap-only terms
+  // Only the last digit's negation bit (weight 2^8) has no empty slot in a row, so the
+  // correction is a count of at most FIR_TAPS ones added to a constant.
+  logic [3:0] last_negations;
   logic [WIDTH-1:0] correction_next;
   logic [WIDTH-1:0] correction;
 
   always_comb begin
-    correction_next = ROUNDING - ROW_CONSTANT;
+    last_negations = '0;
     for (int tap = 0; tap < FIR_TAPS; tap++) begin
-      negation_row = '0;
-      for (int digit = 0; digit < 5; digit++) begin
-        negation_row[2*digit] = tap_digits[15*tap+3*digit+2];
-      end
-      correction_next = correction_next + negation_row;
+      last_negations = last_negations + 4'(tap_digits[15*tap+14]);
     end
+    correction_next = ROUNDING - ROW_CONSTANT + (WIDTH'(last_negations) << 8);
   end
 
   always_ff @(posedge clk_fir) begin
@@ -142,7 +142,15 @@ module rdc_fir #(
         assign code = tap_digits[15*tap+3*digit +: 3];
         assign chosen = ({9{code[0]}} & single) | ({9{code[1]}} & double);
         assign partial = chosen ^ {9{code[2]}};
-        assign products[digit*FIR_TAPS+tap] = WIDTH'({~partial[8], partial[7:0]}) << (2 * digit);
+        if (digit == 0) begin : first
+          assign products[tap] = WIDTH'({~partial[8], partial[7:0]});
+        end else begin : next
+          logic carried_negation;
+
+          assign carried_negation = tap_digits[15*tap+3*digit-1];
+          assign products[digit*FIR_TAPS+tap] = (WIDTH'({~partial[8], partial[7:0]}) << (2 * digit))
+                                                | (WIDTH'(carried_negation) << (2 * digit - 2));
+        end
       end
     end
 
