@@ -4,6 +4,7 @@ export TMPDIR := /tmp
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/rdc.toml
+SIGNOFF_CORES := 8
 
 .PHONY: all ci cases check-cases bench mutants early signoff wake clean
 
@@ -38,8 +39,15 @@ include flow/checks.mk
 # What CI runs on every landing
 ci: check-cases mutants flow-ci early reset-sim slvt scan-sim
 
+# Full sign-off from the sources: the layout to GDS, the timing views of the
+# flow, the sign-off command and the project's own checks. Every part runs,
+# and the target fails if any of them failed.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) gds final-report
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

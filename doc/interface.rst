@@ -121,7 +121,8 @@ table says unsigned.
        ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      - 
-     - AHB-Lite slave inputs; ``ahb_hburst`` and ``ahb_hprot`` are not used
+     - AHB-Lite slave inputs; ``ahb_hburst`` and ``ahb_hprot`` are not used, and only
+       ``ahb_htrans[1]`` is decoded (NONSEQ and SEQ are transfers, IDLE and BUSY are not)
    * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
      - out
      - 

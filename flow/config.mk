@@ -24,6 +24,8 @@ corner_libs = $(foreach vt,$(2), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 SYNTH_VT = L R
 SLOW_LIBS = $(call corner_libs,SS,L R SL) $(MACRO_LIBS)
+FAST_LIBS = $(call corner_libs,FF,L R SL) $(MACRO_LIBS)
+TYPICAL_LIBS = $(call corner_libs,TT,L R SL) $(MACRO_LIBS)
 SYNTH_LIBS = $(call corner_libs,SS,$(SYNTH_VT)) $(MACRO_LIBS)
 DFF_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 

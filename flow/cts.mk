@@ -61,3 +61,9 @@ $(FLOW_DIR)/cts.report.stamp: $(FLOW_DIR)/cts.odb FORCE
 $(FLOW_DIR)/trunk_report.txt: $(FLOW_DIR)/cts.report.stamp
 	@echo "$@"; set -o pipefail; $(CTS_ENV) CTS_REPORT_ODB=$(FLOW_DIR)/cts.odb CTS_REPORT=$@ \
 	  $(CTS_OPENROAD_PYTHON) $(FLOW_SCRIPTS)/trunk_report.py 2>&1 | tee $(FLOW_DIR)/cts.report.log
+
+# The same report on the routed design and its extracted parasitics
+$(FLOW_DIR)/trunk_report_final.txt: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/trunk_report.py
+	@echo "$@"; set -o pipefail; $(CTS_ENV) CTS_REPORT_ODB=$(FLOW_DIR)/final.odb CTS_REPORT=$@ \
+	  CTS_REPORT_SPEF=$(FLOW_DIR)/final.spef $(CTS_OPENROAD_PYTHON) $(FLOW_SCRIPTS)/trunk_report.py 2>&1 \
+	  | tee $(FLOW_DIR)/trunk_report_final.log

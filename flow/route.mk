@@ -3,16 +3,18 @@
 FLOW_DIR ?= build/flow
 
 # Layers
-# Every net may use M2 to M7. The platform takes a quarter of each layer's
-# tracks off the router's capacity to leave room for detailed routing.
+# Signal nets may use M2 to M7 and clock nets M5 to M7. A quarter of each
+# layer's tracks is kept off the router's capacity for detailed routing.
 GRT_SIGNAL_LAYERS = M2-M7
-GRT_CLOCK_LAYERS = M2-M7
+GRT_CLOCK_LAYERS = M5-M7
 GRT_LAYER_ADJUSTMENT = 0.25
 GRT_CONGESTION_ITERATIONS = 50
+GRT_HOLD_MARGIN = 10
 
-GRT_SETTINGS = $(GRT_SIGNAL_LAYERS) $(GRT_CLOCK_LAYERS) $(GRT_LAYER_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS)
+GRT_SETTINGS = $(GRT_SIGNAL_LAYERS) $(GRT_CLOCK_LAYERS) $(GRT_LAYER_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) \
+  $(GRT_HOLD_MARGIN) $(PLACE_DONT_USE)
 GRT_ENV = $(FLOW_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
-  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS)
+  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) GRT_CONGESTION_ITERATIONS=$(GRT_CONGESTION_ITERATIONS) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
 
 .PHONY: grt
 
@@ -21,9 +23,102 @@ grt: $(FLOW_DIR)/grt.odb
 # Global route and timing on its parasitics
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC),\
-	  $(SLOW_LIBS) $(GRT_SETTINGS))
+	  $(SLOW_LIBS) $(FAST_LIBS) $(GRT_SETTINGS))
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	@echo "$@"; $(GRT_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl > $(FLOW_DIR)/grt.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/grt.log; exit 1; }
-	@grep -E '^Total|overflow|^(setup|hold) WNS' $(FLOW_DIR)/grt.log
+	@grep -E '^Total|overflow|^(setup|hold) WNS|^(slow|fast) |^cells added' $(FLOW_DIR)/grt.log
+
+# Detailed route
+DRT_END_ITERATION = 64
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
+ROUTE_ENV = $(FLOW_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) FILL_CELLS='$(FILL_CELLS)' \
+  PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
+
+# Stream out
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_VERSION = $(eval KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null))$(KLAYOUT_VERSION)
+
+.PHONY: route final gds final-report
+
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+final-report: $(foreach view,func_slow func_fast func_typical shift_slow shift_fast,$(FLOW_DIR)/final_$(view).rpt)
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/grt.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,\
+	  $(SLOW_LIBS) $(DRT_END_ITERATION) $(FILL_CELLS))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl > $(FLOW_DIR)/route.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -E 'Number of violations|Total wire length|^Found .* (net|pin) violations|supply pins' $(FLOW_DIR)/route.log | tail -5
+
+# Final database, DEF, netlist and parasitics
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,\
+	  $(SLOW_LIBS) $(PHYSICAL_CELLS) $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
+	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl > $(FLOW_DIR)/final.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# Timing of the routed design, each mode and corner in a session of its own
+define final_view
+$(FLOW_DIR)/final_$(1)_$(2).rpt: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/report_final.tcl
+	@echo "$$@"; $(FLOW_ENV) REPORT_MODE=$(1) REPORT_CORNER=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/report_final.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@mv $$@.log $$@
+	@grep -E '^(setup|hold) WNS' $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast typical,$(eval $(call final_view,$(mode),$(corner)))))
+
+# GDS from the DEF, with the platform's layer map and the cells' own layouts.
+# The layer file names its LEFs relative to the DEF's folder.
+$(FLOW_DIR)/klayout.lyt: $(KLAYOUT_TEMPLATE)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/final.def $(KLAYOUT_TEMPLATE) $(GDS_FILES),$(KLAYOUT_VERSION))
+
+# The SRAM abstracts have no layout in the kit, so their cells stay empty.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/klayout.lyt
+	@echo "$@"; set -o pipefail; GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep -E 'ERROR|orphan|matching' $(FLOW_DIR)/gds.log
+
+# Hand-off views: GDS, abstract LEF, slow and fast Liberty models, netlist,
+# parasitics, constraints of both modes and the trunk report
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS = rdc.gds rdc.v rdc.spef rdc_slow.lib rdc_fast.lib rdc_func.sdc rdc_shift.sdc rdc.lef trunk_report.txt
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+$(HANDOFF_DIR)/rdc.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF_DIR)/rdc.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D); cp $(FLOW_DIR)/final.v $@
+$(HANDOFF_DIR)/rdc.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D); cp $(FLOW_DIR)/final.spef $@
+$(HANDOFF_DIR)/trunk_report.txt: $(FLOW_DIR)/trunk_report_final.txt
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF_DIR)/rdc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(OPENROAD) \
+	  $(FLOW_SCRIPTS)/handoff.tcl > $(@D)/rdc_$*.lib.log 2>&1 || { tail -20 $(@D)/rdc_$*.lib.log; exit 1; }
+
+$(HANDOFF_DIR)/rdc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_MODE=$* $(OPENROAD) \
+	  $(FLOW_SCRIPTS)/handoff.tcl > $(@D)/rdc_$*.sdc.log 2>&1 || { tail -20 $(@D)/rdc_$*.sdc.log; exit 1; }
+
+$(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc

@@ -2,6 +2,7 @@
 
 SCAN_CHAINS = 8
 SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 SCAN_THREADS = 4
 SCAN_WORK ?= build/scan
 SCAN_TCLK_NS = 10
@@ -15,11 +16,11 @@ scan-sim: $(FLOW_DIR)/scan_sim.txt
 
 # Chain stitching on the placed design
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/place.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/place.odb $(FLOW_SCRIPTS)/scan_stitch.py,$(SCAN_CHAINS) $(SCAN_LOCKUP_CELL))
+	@$(call stamp,$(FLOW_DIR)/place.odb $(FLOW_SCRIPTS)/scan_stitch.py,$(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_PORT_BUFFER))
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
 	@echo "$@"; set -o pipefail; $(FLOW_ENV) FLOW_THREADS=$(SCAN_THREADS) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) openroad -python -no_splash -exit -threads $(SCAN_THREADS) \
+	  SCAN_LOCKUP_CELL=$(SCAN_LOCKUP_CELL) SCAN_PORT_BUFFER=$(SCAN_PORT_BUFFER) openroad -python -no_splash -exit -threads $(SCAN_THREADS) \
 	  $(FLOW_SCRIPTS)/scan_stitch.py > $(FLOW_DIR)/scan.log 2>&1 || { tail -5 $(FLOW_DIR)/scan.log; exit 1; }
 	@grep -E '^scan: (chain|scan_lockup|[0-9]+ tie)' $(FLOW_DIR)/scan.log
 

@@ -30,8 +30,12 @@ if {![info exists ::rdc_repair_constraints] || !$::rdc_repair_constraints} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {sclk hclk refclk tclk}]
+# A timing model for the integrating level is written without the drivers,
+# which that level supplies itself.
+if {![info exists ::rdc_timing_model] || !$::rdc_timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {sclk hclk refclk tclk}]
+}
 set_load 5 [all_outputs]
 
 # Derates

@@ -8,6 +8,26 @@ proc read_slow_corner {} {
     }
 }
 
+# Slow and fast corners in one session, for repair. Reports of a single corner
+# read it alone in a session of its own.
+proc read_corners {} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_corner {name} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    foreach lib $::env([string toupper $name]_LIBS) {
+        read_liberty $lib
+    }
+}
+
 # A name in the constraints that matches nothing stops the flow: the query
 # commands fail on an empty result unless they were asked to be quiet.
 proc strict_queries {} {

@@ -1,6 +1,6 @@
-# rdc global route of the clocked design, timing at the slow corner
+# rdc global route of the clocked design, with repair at the slow and fast corners
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
-read_slow_corner
+read_corners
 read_db $::env(FLOW_OUT)/cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -8,25 +8,52 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::rdc_repair_constraints 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
 
 # Routing layers
-# The router takes no layer range for a single net. The trunk nets keep their
-# double-width rule, and their M6 and M7 preference stays recorded on each net.
+# Clock nets stay on M5 to M7, where the trees were estimated, and the trunk
+# nets keep their double-width rule.
 set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(GRT_SIGNAL_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
+
+proc report_corners {title} {
+    puts "\n$title"
+    foreach group [sta::path_group_names] {
+        puts [report_group_slack $group]
+    }
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -corner $corner -max]
+        set hold [sta::worst_slack -corner $corner -min]
+        puts [format "%-5s setup WNS %.1f ps  hold WNS %.1f ps" $corner $setup $hold]
+    }
+    puts [format "hold WNS %.1f ps  TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    puts [format "setup WNS %.1f ps  TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
 
 # Global route
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(FLOW_OUT)/grt_congestion.rpt -allow_congestion -verbose
-
-# Timing on global-route parasitics
 estimate_parasitics -global_routing
-puts "func mode, slow corner (SS), propagated clocks, global-route parasitics"
-foreach group [sta::path_group_names] {
-    puts [report_group_slack $group]
-}
-puts [format "hold WNS %.1f ps  TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-puts [format "setup WNS %.1f ps  TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_corners "func mode, propagated clocks, global-route parasitics, before repair"
+
+# Repair on global-route parasitics
+# Cells that repair adds or resizes are legalized and their nets routed again.
+set repair_start [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+set repair_count [expr {[llength [$block getInsts]] - $repair_start}]
+global_connect
+check_supply_pins
+check_placement -verbose
+puts "cells added by repair: $repair_count"
+
+estimate_parasitics -global_routing
+report_corners "func mode, propagated clocks, global-route parasitics, after repair"
 foreach group [sta::path_group_names] {
     puts "\nWorst $group paths"
     report_worst_paths $group [expr {$group eq "sclk" ? 20 : 5}]
@@ -37,9 +64,6 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # Setup as sign-off constrains it, with the shift enable held off
 set ::rdc_repair_constraints 0
 read_constraints $::env(SDC_FUNC)
-puts "\nfunc mode as sign-off reads it, global-route parasitics"
-foreach group [sta::path_group_names] {
-    puts [report_group_slack $group]
-}
+report_corners "func mode as sign-off reads it, global-route parasitics"
 
 write_db $::env(FLOW_OUT)/grt.odb

@@ -180,7 +180,27 @@ chains = [sequence[cuts[index]:cuts[index + 1]] for index in range(chain_count)]
 lockup_master = database.findMaster(env["SCAN_LOCKUP_CELL"])
 if lockup_master is None:
     fail(f"no master {env['SCAN_LOCKUP_CELL']}")
+port_buffer_master = database.findMaster(env["SCAN_PORT_BUFFER"])
+if port_buffer_master is None:
+    fail(f"no master {env['SCAN_PORT_BUFFER']}")
 replaced = set()
+port_buffers = []
+
+
+# A buffer beside each scan port, as buffer_ports gives the functional ports at
+# placement, so that the port drives or loads one short wire.
+def port_buffer(port, name):
+    buffer = odb.dbInst_create(block, port_buffer_master, name)
+    found, x, y = port.getFirstPinLocation()
+    if not found:
+        fail(f"port {port.getName()} has no pin")
+    core = block.getCoreArea()
+    x = min(max(x, core.xMin()), core.xMax() - port_buffer_master.getWidth())
+    y = min(max(y, core.yMin()), core.yMax() - port_buffer_master.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    port_buffers.append(buffer)
+    return buffer
 
 
 def drive_si(flop, net):
@@ -209,6 +229,10 @@ for index, chain in enumerate(chains):
     if net is None:
         net = odb.dbNet_create(block, f"scan_in[{index}]")
         scan_in.connect(net)
+    buffer = port_buffer(scan_in, f"scan_in_buffer_{index}")
+    buffer.findITerm("A").connect(net)
+    net = odb.dbNet_create(block, f"scan_in_buffered_{index}")
+    buffer.findITerm("Y").connect(net)
     previous = None
     for position, flop in enumerate(chain, start=1):
         tree = tree_of[flop.getName()]
@@ -232,6 +256,10 @@ for index, chain in enumerate(chains):
     scan_out = block.findBTerm(f"scan_out[{index}]")
     if scan_out.getNet() is not None:
         scan_out.disconnect()
+    buffer = port_buffer(scan_out, f"scan_out_buffer_{index}")
+    buffer.findITerm("A").connect(net)
+    net = odb.dbNet_create(block, f"scan_out[{index}]_port")
+    buffer.findITerm("Y").connect(net)
     scan_out.connect(net)
 
 # Replaced ties
@@ -272,7 +300,7 @@ if tied:
 
 # Legal places for the latches, every other cell held
 design.evalTclString("global_connect")
-new = {latch.getId() for latch in latches}
+new = {inst.getId() for inst in latches + port_buffers}
 held = [inst for inst in block.getInsts() if inst.getPlacementStatus() == "PLACED" and inst.getId() not in new]
 for inst in held:
     inst.setPlacementStatus("LOCKED")
@@ -280,7 +308,7 @@ design.evalTclString("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
 design.evalTclString("check_placement -verbose")
-for latch in latches:
+for latch in latches + port_buffers:
     for iterm in latch.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
             fail(f"{latch.getName()} supply pin {iterm.getMTerm().getName()} unconnected")

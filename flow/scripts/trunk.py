@@ -122,7 +122,8 @@ def add_buffer(name, cell, xy, input_net):
     if master is None:
         fail(f"no cell {cell}")
     inst = odb.dbInst_create(block, master, name)
-    net = odb.dbNet_create(block, name)
+    # A net may not share its instance's name in the written netlist.
+    net = odb.dbNet_create(block, f"{name}_out")
     net.setSigType("CLOCK")
     inst.findITerm("A").connect(input_net)
     inst.findITerm("Y").connect(net)
@@ -182,10 +183,12 @@ tcl("detailed_placement")
 tcl("check_placement")
 
 # Routing rule for the trunk nets
-# Double width and spacing keeps the trunk's resistance and coupling low. The
-# router takes no layer range for single nets, so M6 and M7 are recorded on
-# each net for the routing stage.
-tcl("create_ndr -name sclk_trunk -spacing {*2} -width {*2}")
+# Double spacing keeps the trunk's coupling low. The width stays the layer's
+# own, since the kit allows only the widths of its width table (twice the
+# minimum is not one of them, and such wires broke the rectangle rule on M4 and
+# M5 in the first detailed route). The router takes no layer range for single
+# nets, so M6 and M7 are recorded on each net for the routing stage.
+tcl("create_ndr -name sclk_trunk -spacing {*2}")
 trunk_nets = [trunk_net, main_net, hub_net] + [output(tap).getNet() for tap in tap_insts.values()]
 for net in trunk_nets:
     tcl(f"assign_ndr -ndr sclk_trunk -net {{{net.getName()}}}")

@@ -1,4 +1,5 @@
-# rdc sclk trunk and insertion after the tree, at the slow corner with OCV
+# rdc sclk trunk and insertion after the tree, at the slow corner with OCV, on
+# estimated parasitics or, for the routed design, on the extracted ones
 import os
 import statistics
 import sys
@@ -23,9 +24,13 @@ tcl = design.evalTclString
 tcl(f"source {env['FLOW_SCRIPTS']}/flow_setup.tcl")
 tcl("read_slow_corner")
 tcl(f"read_db {odb_file}")
-tcl(f"source {env['PLATFORM_DIR']}/setRC.tcl")
-tcl("set_wire_rc -clock -layer M5")
-tcl("estimate_parasitics -placement")
+spef = env.get("CTS_REPORT_SPEF")
+if spef:
+    tcl(f"read_spef {spef}")
+else:
+    tcl(f"source {env['PLATFORM_DIR']}/setRC.tcl")
+    tcl("set_wire_rc -clock -layer M5")
+    tcl("estimate_parasitics -placement")
 
 # Functional constraints as sign-off reads them, on the built tree
 tcl("set ::clock_tree_built 1")
