@@ -347,9 +347,10 @@ With the read gate sampled 1 at edge k, the load runs as follows.
    * - edge
      - event
    * - k+1
-     - state LOAD, load request register set, enables of all five regions open
+     - state LOAD, load request register set; first edge in all five regions, whose gates the
+       controller's next state opened
    * - k+2
-     - first gated edge; coefficient SRAM input registers take address and read enable
+     - enable registers set; coefficient SRAM input registers take address and read enable
    * - k+3
      - SRAMs read (218 ps clock to output on the typical view)
    * - k+4
@@ -425,11 +426,14 @@ stage 0 sits on the port branch and stage 1 on the loops tree.
      - sector controller, enable registers, sclk halves of the bridge and the zone counter
 
 Each enable register sits on the ungated branch beside its gate. The read gate is sampled at
-edge k, the enable register opens at k+1 and the region sees its first edge at k+2, so every
-region wakes within 3 cycles of the read gate changing at the port. The fir, loops, adapt,
-capture and coef enables are open whenever the controller is not IDLE; capture and coef also
-open for a firmware access to their memory. Each gate's enable is the OR of its enable register,
-the synchronized sclk reset, CTRL.GATE_OPEN, and, at the gate's test pin, ``scan_en``. With the
+edge k, and the controller's next state opens the gates directly, so every region sees its
+first edge at k+1. The enable register follows the enable one edge later and keeps the gate
+open for one more edge after the enable falls. The fir, loops, adapt, capture and coef enables
+are open whenever the controller's next state is not IDLE; capture and coef also open for a
+firmware access to their memory. Each gate's enable is the OR of its enable, its enable
+register, the synchronized sclk reset, CTRL.GATE_OPEN, and, at the gate's test pin,
+``scan_en``. A gated register never changes at an edge where the controller is IDLE, so the
+extra edges at either end of a sector change nothing but power. With the
 read gate low and the loops holding, only the trunk, the two ungated branches, and the hclk and
 refclk logic switch.
 
@@ -518,8 +522,9 @@ plus two 14 um channels, 128 um in all, which leaves the west cluster about 67 u
      - one cycle
    * - wake, read gate at the port to the first edge in every region
      - 3 cycles
-     - port register, enable register, then the region's first edge: just under 3 cycles
-     - none; no register can be added ahead of the enables
+     - port register, then the region's first edge: just under 2 cycles, plus the region's
+       clock arrival after the mean arrival at the port registers (at most 80 ps of skew)
+     - about one cycle
    * - least ``sclk_rst_n`` width
      - 
      - 4 cycles: two synchronizer edges, then at least two edges with every gate open

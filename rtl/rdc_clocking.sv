@@ -1,7 +1,7 @@
 // Clock and reset distribution: scan clock muxes, the sclk trunk endpoints, the regional gates
-// with their enable registers, and one reset synchronizer per domain. Every gate opens when its
-// enable register is set, while the sclk reset is asserted, or with CTRL.GATE_OPEN, and the
-// scan shift enable drives the gates' test pins.
+// with their enable registers, and one reset synchronizer per domain. Every gate opens with its
+// enable, when its enable register is set, while the sclk reset is asserted, or with
+// CTRL.GATE_OPEN, and the scan shift enable drives the gates' test pins.
 module rdc_clocking (
   input  logic sclk,
   input  logic hclk,
@@ -115,39 +115,42 @@ module rdc_clocking (
   end
 
   // Regional gates
+  // The enable itself opens a gate a cycle ahead of its register, so that a region wakes at
+  // the edge after the read gate's sampling edge. The register holds the gate open for one
+  // edge after the enable falls.
   assign force_open = sclk_rst | gate_open;
 
   rdc_clock_gate u_gate_fir (
     .clk         (sclk_trunk),
-    .enable      (fir_open | force_open),
+    .enable      (fir_enable | fir_open | force_open),
     .test_enable (scan_en),
     .gclk        (clk_fir)
   );
 
   rdc_clock_gate u_gate_loops (
     .clk         (sclk_trunk),
-    .enable      (loops_open | force_open),
+    .enable      (loops_enable | loops_open | force_open),
     .test_enable (scan_en),
     .gclk        (clk_loops)
   );
 
   rdc_clock_gate u_gate_adapt (
     .clk         (sclk_trunk),
-    .enable      (adapt_open | force_open),
+    .enable      (adapt_enable | adapt_open | force_open),
     .test_enable (scan_en),
     .gclk        (clk_adapt)
   );
 
   rdc_clock_gate u_gate_capture (
     .clk         (sclk_trunk),
-    .enable      (capture_open | force_open),
+    .enable      (capture_enable | capture_open | force_open),
     .test_enable (scan_en),
     .gclk        (clk_capture)
   );
 
   rdc_clock_gate u_gate_coef (
     .clk         (sclk_trunk),
-    .enable      (coef_open | force_open),
+    .enable      (coef_enable | coef_open | force_open),
     .test_enable (scan_en),
     .gclk        (clk_coef)
   );
