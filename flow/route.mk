@@ -20,10 +20,22 @@ GRT_ENV = $(FLOW_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(
 
 grt: $(FLOW_DIR)/grt.odb
 
+# Hold repair in scan shift
+SHIFT_HOLD_MARGIN = 10
+
+$(FLOW_DIR)/cts_shift.stamp: $(FLOW_DIR)/cts.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
+	  $(SLOW_LIBS) $(FAST_LIBS) $(SHIFT_HOLD_MARGIN) $(PLACE_DONT_USE))
+
+$(FLOW_DIR)/cts_shift.odb: $(FLOW_DIR)/cts_shift.stamp
+	@echo "$@"; $(FLOW_ENV) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) $(OPENROAD) $(FLOW_SCRIPTS)/shift_hold.tcl \
+	  > $(FLOW_DIR)/cts_shift.log 2>&1 || { tail -20 $(FLOW_DIR)/cts_shift.log; exit 1; }
+	@grep -E '^(slow|fast) |^cells added' $(FLOW_DIR)/cts_shift.log
+
 # Global route and timing on its parasitics
-$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC),\
-	  $(SLOW_LIBS) $(FAST_LIBS) $(GRT_SETTINGS))
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts_shift.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/cts_shift.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC),\
+	  $(SLOW_LIBS) $(FAST_LIBS) $(GRT_SETTINGS) $(REPAIR_MARGIN))
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 	@echo "$@"; $(GRT_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl > $(FLOW_DIR)/grt.log 2>&1 || \
@@ -32,7 +44,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 
 # Detailed route
 DRT_END_ITERATION = 64
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 ROUTE_ENV = $(FLOW_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION) FILL_CELLS='$(FILL_CELLS)' \
   PHYSICAL_CELLS='$(PHYSICAL_CELLS)'
@@ -42,25 +54,60 @@ GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_VERSION = $(eval KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null))$(KLAYOUT_VERSION)
 
-.PHONY: route final gds final-report
+.PHONY: route fill final gds final-report
 
 route: $(FLOW_DIR)/route.odb
+fill: $(FLOW_DIR)/fill.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 final-report: $(foreach view,func_slow func_fast func_typical shift_slow shift_fast,$(FLOW_DIR)/final_$(view).rpt)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb FORCE
 	@$(call stamp,$(FLOW_DIR)/grt.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,\
-	  $(SLOW_LIBS) $(DRT_END_ITERATION) $(FILL_CELLS))
+	  $(SLOW_LIBS) $(DRT_END_ITERATION))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl > $(FLOW_DIR)/route.log 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/route.log; exit 1; }
-	@grep -E 'Number of violations|Total wire length|^Found .* (net|pin) violations|supply pins' $(FLOW_DIR)/route.log | tail -5
+	@grep -E 'Number of violations|Total wire length = |ANT-000[12]' $(FLOW_DIR)/route.log | tail -4
+
+# Timing repair on the routed design in func, on its extracted parasitics
+ECO_HOLD_MARGIN = 5
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
+  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+
+.PHONY: eco
+eco: $(FLOW_DIR)/eco.odb
+
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(FLOW_SCRIPTS)/eco_extract.tcl
+	@echo "$@"; $(ROUTE_ENV) ECO_IN=$(FLOW_DIR)/route $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl \
+	  > $(FLOW_DIR)/route_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/route_extract.log; exit 1; }
+
+define eco_stage
+$$(FLOW_DIR)/$(2).stamp: $$(FLOW_DIR)/$(1).odb FORCE
+	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC),\
+	  $$(SLOW_LIBS) $$(FAST_LIBS) $(3) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
+
+$$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef
+	@echo "$$@"; $$(ECO_ENV) ECO_IN=$$(FLOW_DIR)/$(1) ECO_OUT=$$(FLOW_DIR)/$(2) ECO_MODE=$(3) \
+	  $$(OPENROAD) $$(FLOW_SCRIPTS)/eco.tcl > $$(FLOW_DIR)/$(2).log 2>&1 || { tail -20 $$(FLOW_DIR)/$(2).log; exit 1; }
+	@grep -E '^eco:|^(slow|fast) |Number of violations' $$(FLOW_DIR)/$(2).log | tail -6
+endef
+$(eval $(call eco_stage,route,eco,func))
+
+# Fill
+$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/eco.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
+
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/fill.stamp
+	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl > $(FLOW_DIR)/fill.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/fill.log; exit 1; }
+	@grep -E 'supply pins|DPL-' $(FLOW_DIR)/fill.log | tail -3
 
 # Final database, DEF, netlist and parasitics
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,\
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fill.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/fill.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,\
 	  $(SLOW_LIBS) $(PHYSICAL_CELLS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp

@@ -3,14 +3,16 @@ include = "signoff/rdc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database is the final one; a stage's own (-D stage=grt) serves while working.
+# The database is the final one; a stage's own (-D stage=grt) or another
+# build folder (-D flow=build/NAME) serves while working.
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,7 +1,7 @@
 # rdc final database, DEF, netlist and extracted parasitics
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 read_corner slow
-read_db $::env(FLOW_OUT)/route.odb
+read_db $::env(FLOW_OUT)/fill.odb
 
 # Database and DEF first, since extraction drops the router's patches
 write_db $::env(FLOW_OUT)/final.odb

@@ -1,7 +1,7 @@
 # rdc global route of the clocked design, with repair at the slow and fast corners
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 read_corners
-read_db $::env(FLOW_OUT)/cts.odb
+read_db $::env(FLOW_OUT)/cts_shift.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Propagated clocks, with the shift enable free as repair saw it
@@ -41,7 +41,7 @@ report_corners "func mode, propagated clocks, global-route parasitics, before re
 # Cells that repair adds or resizes are legalized and their nets routed again.
 set repair_start [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement

@@ -1,4 +1,4 @@
-# rdc detailed route, antenna check and fill
+# rdc detailed route and antenna check
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 read_corner slow
 read_db $::env(FLOW_OUT)/grt.odb
@@ -11,11 +11,5 @@ detailed_route -output_drc $::env(FLOW_OUT)/route_drc.rpt -droute_end_iter $::en
 # The technology LEF of the kit holds no antenna rules, so check_antennas is
 # run for the record and no diode is inserted.
 check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
-
-# Fill every row
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supply_pins
-check_placement -verbose
 
 write_db $::env(FLOW_OUT)/route.odb
