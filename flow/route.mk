@@ -21,7 +21,9 @@ GRT_ENV = $(FLOW_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(
 grt: $(FLOW_DIR)/grt.odb
 
 # Hold repair in scan shift
-SHIFT_HOLD_MARGIN = 10
+# Routing took up to 26 ps of hold from the scan-in ports' paths, whose port
+# buffers drive long wires to the first flop of each chain.
+SHIFT_HOLD_MARGIN = 30
 
 $(FLOW_DIR)/cts_shift.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
