@@ -171,3 +171,11 @@ $(HANDOFF_DIR)/rdc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SD
 	  $(FLOW_SCRIPTS)/handoff.tcl > $(@D)/rdc_$*.sdc.log 2>&1 || { tail -20 $(@D)/rdc_$*.sdc.log; exit 1; }
 
 $(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc
+
+# Picture of the routed design
+.PHONY: picture
+picture: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.tcl
+	@echo "$@"; $(FLOW_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/picture.log; exit 1; }

@@ -9,9 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and block pins
-# M8 runs parallel to the rails, so the rails under an M8 strap of the other
-# supply would have no stack of their own. Narrow M7 straps under the M9
-# straps take the rail stacks and meet M8 and M9 above.
+# The rails are fed every 5.4 um: M1 and M2 follow the rows, M5 and M6 carry a
+# fine mesh, and narrow M7 risers under the M9 straps lift it to M8 and M9.
+# M8 runs parallel to the rails, so the M7 risers, not M8, take the mesh up.
 set strap_width $::env(STRAP_WIDTH)
 set riser_width 0.544
 
@@ -37,6 +37,9 @@ lassign [centered [ord::dbu_to_microns [$core dy]] [expr {$::env(STRAP_PITCH) / 
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MESH_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(MESH_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {2 * $strap_width - $riser_width}] \
     -pitch $pitch_x -offset [expr {$offset_x + ($strap_width - $riser_width) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_width \
@@ -46,18 +49,20 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width \
 
 # pdngen's default cut arrays break the V6 and V8 spacing of the kit's deck,
 # so connections through them get wider cut pitches.
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM supply stripes
-# Each SRAM's M4 stripes meet M5 stripes over the macro, which rise to the
-# M8 straps.
+# SRAM supply pins
+# The core mesh runs over the SRAMs, and each SRAM's M4 supply stripes meet its
+# M5 stripes. Stacks from M5 straight to M8 over the macros had given M6 pads
+# wider than the deck allows.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
-    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.12 -pitch 2.4 -offset 1.2
+    -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
