@@ -24,8 +24,9 @@ checks or the project's own scripts, and the runs that produced their figures ar
      - Enable registers reset to open, every gate is forced open while the synchronized reset
        is asserted, and the least reset width (4 sclk cycles) is specified.
      - bench ``resets`` (sclk reset alone while idle and in a sector); the four-state reset
-       run on the synthesized netlist (``make reset-sim``, passing); gate-level bench runs from
-       random starts (first full pass, not run yet)
+       run on the synthesized netlist (``make reset-sim``, passing); sign-off ``gatesim``, every
+       bench run on the synthesized and the final netlist from three random starts and from all
+       ones (run F02, passing)
    * - D2
      - The read gate falls at edge j, fir and loops close at j+1, and about 20 samples and the
        last phase-code updates are stranded; a later sector shows them as valid.
@@ -80,25 +81,31 @@ checks or the project's own scripts, and the runs that produced their figures ar
      - high
      - One ungated port branch ``u_buf_port`` for every sclk port register; every local tree
        built to one target latency.
-     - trunk report of the clock-tree runs (C01 and C02 in ``runs/``): the 84 port registers
-       within 12.8 ps of the mean sclk arrival, register skew 61.5 ps; sign-off's
-       ``port_skew_ns`` and ``clock_skew_ns`` come with the first full run
+     - trunk report of the routed design (run F02, extracted, SS with OCV): the 84 port
+       registers within 16.4 ps of the mean sclk arrival, register skew 64.1 ps; sign-off
+       ``clocks`` passes its port-register window in every mode and corner. The first full
+       run (F01) recorded ``port_skew_ns`` 0.170 and ``clock_skew_ns`` 0.217, and F02 0.157
+       and 0.201. Sign-off does not say which registers these two span; they are well above
+       the sclk tree's own skew and close to the 200 ps by which the hclk and refclk trees
+       lead the sclk tree under tclk in shift
    * - D9
      - The FIR tree reaching back to the west-edge sample registers gives about 345 to 349 ps
        of insertion against 350.
      - medium
      - Sample port registers on the port tree, the baseline stage on the loops tree, so the
        FIR tree covers only the array.
-     - trunk report of the clock-tree runs: insertion 351.0 ps at SS with OCV in C02, 1.0 ps
-       over the limit, with the latest sink in the FIR tree; still open
+     - trunk report: insertion 351.0 ps in C02, 1.0 ps over; 343.6 ps in C03 after the FIR
+       change; 344.0 ps on the routed design of F02 (extracted, SS with OCV), met
    * - D10
      - In shift mode the flow leaves every gated register untimed, since OpenSTA passes no edge
        through an ICG whose test enable is held at 1, so chain hops between trees miss hold.
      - medium
      - The flow's constraints leave ``scan_en`` free; chains stay inside one tree or take a
        lock-up latch.
-     - scan shift simulation through all eight chains (``make scan-sim``, passing at zero
-       delay); sign-off ``shift`` mode hold at FF (first full pass, not run yet)
+     - scan shift simulation of the final netlist through all eight chains (``make
+       scan-sim-final``, passing at zero delay); sign-off ``slack`` in ``shift`` at SS, TT and
+       FF (run F02): every chain hop meets hold, and two scan-in port paths miss by 7.3 ps at
+       SS, listed in ``signoff/pending``
    * - D11
      - The sign-off ``shift`` mode itself held ``scan_en`` at 1, so the same ICG rule left the
        flops of all five regions without tclk in sign-off. A 10 ps hold miss between two FIR
@@ -106,8 +113,8 @@ checks or the project's own scripts, and the runs that produced their figures ar
      - high
      - The ``shift`` constraints set only ``scan_mode`` and leave ``scan_en`` free, as the
        flow's repair constraints do, so every scan flop is clocked by tclk.
-     - sign-off ``constrained`` (an unclocked register fails it) and ``slack`` in ``shift``
-       (first full pass)
+     - sign-off ``constrained`` (an unclocked register fails it, passing in F02) and
+       ``slack`` in ``shift`` (run F02, misses only at two scan-in ports)
    * - D12
      - A legal 4-cycle sclk reset (3.76 ns) is shorter than an hclk period. After a write left
        request and acknowledge at 1, the reset clears the sclk half to 0 while the request

@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run that decided something has a record here. Timing is at the slow corner (SS) with 5%
-derates and 3% setup uncertainty; before the clock tree it uses ideal clocks and placement
-parasitics, after the tree placement parasitics, and at global route that stage's own. Hold is
-the worst hold slack at the same corner. Overflow comes with global routing and the DRC count
-with detailed routing, which no run has reached yet.
+derates and 3% setup uncertainty unless a corner is named. Before the clock tree it uses ideal
+clocks and placement parasitics, after the tree placement parasitics, at global route that
+stage's own, and after detailed routing parasitics extracted from the layout. Hold is the worst
+hold slack at the same corner, and at FF where that corner was run. Overflow comes with global
+routing and the DRC count with detailed routing (the router's own markers) or with the kit's
+deck in a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -96,5 +98,53 @@ with detailed routing, which no run has reached yet.
      - not run
      - as C02
 
+   * - :doc:`c03_cts_third`
+     - commit bcf1c15, restructured FIR stage 3, buffered scan ports
+     - clock tree and repair
+     - -0.4 ps
+     - -0.4 ps
+     - +14.6 ps
+     - not run
+     - not run
+     - 34,475 cells synthesized, 9,821 um2 with SRAMs
+   * - :doc:`g02_grt_repair`
+     - the C03 database, clocks on M5 to M7, repair at SS and FF
+     - global route and repair
+     - -15.4 ps
+     - -58.7 ps
+     - -2.4 ps (FF)
+     - 0
+     - not run
+     - 1,364 cells added by repair
+   * - :doc:`r01_route_first`
+     - the C03 flow rebuilt with renamed trunk nets
+     - detailed route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 39 router markers (rectangle rule, trunk wires)
+     - 
+   * - :doc:`f01_full_first`
+     - commit 5e9b62d, gates opening on the next state, shift hold repair, ECO stage
+     - GDS and full sign-off (FAIL)
+     - +10.3 ps (SS), +254.2 ps (FF)
+     - 0
+     - +4.8 ps func (FF), -16.0 ps shift (SS)
+     - 0
+     - 0 router markers; 30 deck markers
+     - 37,062 placed cells, 4,862 um2, 55.9%
+
+   * - :doc:`f02_full_release`
+     - commit 88a6126, mesh power grid, 30 ps shift hold margin; ``make signoff`` from a clean clone
+     - GDS and full sign-off (FAIL: slack, clocks)
+     - -1.1 ps (SS), +258.7 ps (FF)
+     - -1.2 ps
+     - +9.4 ps func (FF), -7.3 ps shift (SS)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 41,824 placed cells, 5,211 um2, 57.7%
+
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
-and are summarized in the README.
+and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and
+``signoff.csv`` holds the main figures of F02 as sign-off recorded them.

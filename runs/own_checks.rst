@@ -54,3 +54,22 @@ Later checks
      - a copy of the stitched netlist with one SI pin of chain 5 moved two flops back
      - ``5    441  inverted   FAIL shifts like 440 flops``, ``scan sim: FAIL 1 chains do not
        shift as listed``, exit 1
+   * - ``scripts/idle_power.sh`` (``make idle-power``)
+     - a development netlist written from the clock-tree database, with the coef gate's enable
+       tied to 1
+     - ``coef gated clock 1600 rising edges (clk_coef)`` in the idle window, ``idle_ratio_pct
+       22.03``, ``IDLE POWER FAIL idle is 22.03% of load, limit 15%``, exit 1
+   * - ``scripts/idle_power.sh``
+     - a SPEF path that does not exist
+     - ``IDLE POWER FAIL no parasitics at build/power/missing.spef``, exit 1
+   * - ``scripts/wake_netlist.sh`` (``make wake-netlist``)
+     - the same development netlist with the coef gate's enable tied to 0
+     - ``BENCH FAIL coef clock did not wake within 8 sclk cycles`` for each of the four read-gate
+       offsets, ``WAKE FAIL the wake run did not pass on the netlist (exit 1)``, exit 1
+   * - ``scripts/wake_netlist.sh``
+     - a netlist passed as the SPEF
+     - ``WAKE FAIL build/power/dev.v is not a SPEF file``, exit 1
+
+The idle-power run with the enable tied to 1 was made before a last change to the script's
+verdict code; the changed code was then run end to end on two good development netlists, but
+not again on the bad one.
