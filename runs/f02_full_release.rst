@@ -9,7 +9,9 @@ every 5.4 um) and a 30 ps margin for the shift hold repair. The sign-off verdict
 with 25 checks passed and three failed: ``slack`` and ``clocks`` by a few picoseconds, and
 ``record``, because runs/signoff.csv did not exist yet. A second sign-off run on the same build
 with ``--record`` wrote that file, which is committed with this record; it failed only
-``slack`` and ``clocks`` again. Every own check passed.
+``slack`` and ``clocks`` again. With that file and ``signoff/pending`` committed (commit
+bf1f73b), a third run on the same build ended in SIGNOFF OPEN: 26 checks passed, ``record``
+among them, and ``slack`` and ``clocks`` open. Every own check passed.
 
 Stages
 ------

@@ -71,7 +71,9 @@ Open:
   routed design, and a slew target for the tree builder's leaves are the next changes
   (`runs/f02_full_release.rst`).
 - The record check compares a run with `runs/signoff.csv`, which a sign-off run with
-  `--record` on the F02 build wrote after F02 itself; F02 therefore failed that check.
+  `--record` on the F02 build wrote after F02 itself; F02 therefore failed that check. With
+  that file and `signoff/pending` committed, sign-off on the same build ends in SIGNOFF OPEN
+  (26 checks passed; `slack` and `clocks` open).
 - Survivors of the mutant draw (seed 0). Five change only clock gating or the SRAM enables (the
   fir gate's enable, the adapt gate's test pin and enable, the capture gate opening for
   coefficient accesses, the capture SRAM enable held on); one removes the LMS accumulators'
