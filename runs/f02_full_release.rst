@@ -115,4 +115,7 @@ on two leaf nets, the capture SRAMs' write-data registers (16 sinks) and a port-
 sinks run from the west edge to the middle of the north half. The misses stand in
 ``signoff/pending``.
 
-The routed picture ``route.png`` is from this run.
+``make handoff`` on the same build then wrote the hand-off views (GDS, abstract LEF, slow and
+fast Liberty models, netlist, SPEF, the constraints of both modes and the trunk report) in 1.4
+minutes; they were not read back by any tool here. The routed picture ``route.png`` is from
+this run.
