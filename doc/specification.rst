@@ -496,9 +496,11 @@ accumulators form a band under the FIR with one column per tap.
 Pins: ``afe_*`` and ``sclk`` on the west edge (M4), ``det_*`` on the east edge (M4), ``fmt_*``,
 AHB, ``irq``, ``hclk``, ``refclk`` and the resets on the north edge (M5), ``tclk`` and the scan
 pins on the south edge west of the SRAM row (M5). Signals route on M2 to M7 and the trunk on M6
-and M7. M1 rails, M8 and M9 straps over the whole die fed as block pins on M9, and via stacks on
-each SRAM's M4 supply stripes make the grid. Each active SRAM is taken as 3 mW. Channels beside
-macros are at least 14 um wide, since narrower rows beside a macro get no tap.
+and M7. The grid has rails on M1 and M2 along the rows, a mesh of M5 and M6 stripes every
+5.4 um, narrow M7 risers under the M9 straps every 40 um, and M8 and M9 straps over the whole
+die, fed as block pins on M9. The mesh runs over the SRAMs and meets their M4 supply stripes.
+Each active SRAM is taken as 3 mW. Channels beside macros are at least 14 um wide, since
+narrower rows beside a macro get no tap.
 
 Sizes and margins
 -----------------
