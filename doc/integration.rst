@@ -54,4 +54,4 @@ Power
 M8 and M9 carry the supply straps, with block pins on M9. Static IR drop inside the block is
 held to 2.5% of each rail with every active SRAM taken as 3 mW; the SoC's own grid drop adds to
 this, so the SoC budget must leave room for it. With every M9 pin shape fed, the block's own
-drop was 2.46% in its last sign-off run, so it leaves almost nothing of that share.
+drop was 2.46% in sign-off run F02 (see runs/), so it leaves almost nothing of that share.
