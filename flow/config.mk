@@ -37,6 +37,10 @@ TIEHI_CELL = TIEHIx1_ASAP7_75t_L H
 TIELO_CELL = TIELOx1_ASAP7_75t_L L
 
 # Floorplan
+# The die is the outline frozen with the RTL (runs/outline.rst), sized then
+# from the synthesized cell and macro area at 53% starting utilization.
+DIE_WIDTH = 200.88
+DIE_HEIGHT = 100.44
 CORE_UTILIZATION = 0.53
 DIE_ASPECT = 2
 CORE_MARGIN = 2.16

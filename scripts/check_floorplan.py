@@ -68,6 +68,10 @@ aspect = die.dx() / die.dy()
 target_aspect = float(setting("DIE_ASPECT"))
 report("outline", abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE,
        f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, {aspect:.3f}:1 ({target_aspect:g}:1 within {ASPECT_TOLERANCE:.0%})")
+frozen = (block.micronsToDbu(float(setting("DIE_WIDTH"))), block.micronsToDbu(float(setting("DIE_HEIGHT"))))
+report("frozen outline", (die.xMin(), die.yMin(), die.dx(), die.dy()) == (0, 0) + frozen,
+       f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um at ({um(die.xMin()):g}, {um(die.yMin()):g}), "
+       f"frozen {um(frozen[0]):.2f} x {um(frozen[1]):.2f} um")
 
 # Utilization
 target = float(setting("CORE_UTILIZATION"))

@@ -1,7 +1,7 @@
 # Inverell-RDC read-channel front end: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling: twice the planned 50,000 placed instances
+cells = 70000                     # ceiling: twice the planned size, 35,000 cells at FIR_TAPS 10
 
 [limits]
 ir_drop_pct = 2.5                 # per rail, whole block
@@ -74,3 +74,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 200.88 x 100.44 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20177.0

@@ -49,8 +49,8 @@ def microns(value):
 
 
 # Core and die size
-# The core holds cells, taps and macros at the starting utilization, and the
-# die is DIE_ASPECT times as wide as it is tall.
+# The die is the frozen outline. The core sits CORE_MARGIN inside it, and the
+# synthesized cells, taps and macros must fill it to the starting utilization.
 site = next(s for lib in block.getDataBase().getLibs() for s in lib.getSites() if s.getName() == env["SITE"])
 site_width = microns(site.getWidth())
 row_height = microns(site.getHeight())
@@ -58,7 +58,6 @@ tap_master = block.getDataBase().findMaster(env["TAP_CELL"])
 tap_area = microns(tap_master.getWidth()) * microns(tap_master.getHeight())
 tap_distance = float(env["TAP_DISTANCE"])
 utilization = float(env["CORE_UTILIZATION"])
-aspect = float(env["DIE_ASPECT"])
 margin = float(env["CORE_MARGIN"])
 channel = float(env["MACRO_CHANNEL"])
 
@@ -70,17 +69,13 @@ macro_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHe
 # A macro's bottom edge sits on a multiple of 2.16 um, where rows (0.27) and
 # M4 tracks (0.048) line up, so its M4 pins land on tracks.
 macro_grid = 2.16
-core_area = (cell_area + macro_area) / utilization
-for _ in range(5):
-    slope = margin * (aspect - 1)
-    core_height = (math.sqrt(slope**2 + aspect * core_area) - slope) / aspect
-    core_width = aspect * (core_height + 2 * margin) - 2 * margin
-    taps = core_height / row_height * (core_width / tap_distance + 2)
-    core_area = (cell_area + macro_area + taps * tap_area) / utilization
-core_height = snap(core_height + row_height / 2, row_height)
-core_width = snap(aspect * (core_height + 2 * margin) - 2 * margin + site_width / 2, site_width)
-die_width = core_width + 2 * margin
-die_height = core_height + 2 * margin
+die_width = float(env["DIE_WIDTH"])
+die_height = float(env["DIE_HEIGHT"])
+core_width = snap(die_width - 2 * margin, site_width)
+core_height = snap(die_height - 2 * margin, row_height)
+taps = core_height / row_height * (core_width / tap_distance + 2)
+starting = (cell_area + macro_area + taps * tap_area) / (core_width * core_height)
+print(f"floorplan: starting utilization {starting:.1%} of the frozen core (target {utilization:.0%})")
 odb.dbDoubleProperty_create(block, "rdc_start_cell_area", cell_area)
 print(f"floorplan: cells {len(cells)} ({cell_area:.1f} um2), macros {len(macros)} ({macro_area:.1f} um2)")
 print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um")
