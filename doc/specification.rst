@@ -197,6 +197,11 @@ multiplexers. A group that is not valid gets d_p = +1 for all p, so the first va
 sector, or after a servo wedge, starts from d_{-1} = d_{-2} = +1. In stage 8, ŷ for p = 0 and 1
 takes d_{-1} and d_{-2} from the previous group's decisions in the same way.
 
+The set load at k+5 copies t0, t1 and t2 into registers beside the slicer, and the four terms
+u·t1 + w·t2 and -t0 are formed from those copies at k+6. The set word comes from the SRAM output
+registers at the south edge, so this keeps the sums off the long path from them. The terms are
+ready five edges before the first valid group reaches stage 6 at k+11.
+
 Timing loop
 ~~~~~~~~~~~
 

@@ -1,6 +1,7 @@
 // Decision-feedback slicer against the three-tap target (stages 6 to 8).
-// The set load stores the four feedback terms u * t1 + w * t2 beside t0, so that stage 6 only
-// compares each sample with them and stage 7 resolves the chain of decisions through four levels
+// The set load stores t0, t1 and t2, and the next edge forms the four feedback terms u * t1 + w * t2
+// and -t0 from those local copies, so that stage 6 only compares each sample with them and stage 7
+// resolves the chain of decisions through four levels
 // of multiplexers, starting from the last two decisions of the previous group. Stage 8 reuses the
 // same terms for the target values, since y - yhat is y - d * t0 minus the term of the two
 // decisions before.
@@ -26,20 +27,33 @@ module rdc_slicer (
   logic [9:0] t2;
   logic [9:0] plus_t0;
   logic [9:0] minus_t0;
+  logic [9:0] t1_held;
+  logic [9:0] t2_held;
+  logic       terms_load;
   logic [9:0] feedback [4];
 
   assign t0 = 10'(signed'(set_word[111:104]));
   assign t1 = 10'(signed'(set_word[119:112]));
   assign t2 = 10'(signed'(set_word[127:120]));
 
+  // Target load
+  // The set word comes from the coefficient SRAMs at the south edge, so the
+  // sums are formed one edge after the load from registers beside the slicer.
+  // They are ready at k+6, five edges before the first valid group reaches
+  // stage 6.
   always_ff @(posedge clk_loops) begin
+    terms_load <= set_load;
     if (set_load) begin
       plus_t0 <= t0;
-      minus_t0 <= -t0;
-      feedback[0] <= -t1 - t2;
-      feedback[1] <= -t1 + t2;
-      feedback[2] <= t1 - t2;
-      feedback[3] <= t1 + t2;
+      t1_held <= t1;
+      t2_held <= t2;
+    end
+    if (terms_load) begin
+      minus_t0 <= -plus_t0;
+      feedback[0] <= -t1_held - t2_held;
+      feedback[1] <= -t1_held + t2_held;
+      feedback[2] <= t1_held - t2_held;
+      feedback[3] <= t1_held + t2_held;
     end
   end
 
