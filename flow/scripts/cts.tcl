@@ -159,12 +159,134 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Port tree by edge
+# The port registers lie along three edges: samples and codes at the west,
+# formatter inputs at the north, detector outputs at the east. The port tree is
+# built here rather than by the tree builder, in two levels below one strong
+# buffer after u_buf_port: a branch buffer at each edge's centroid, and leaf
+# buffers for runs of up to CTS_PORT_LEAF_SIZE registers along that edge, so
+# that no leaf spans two edges. It comes out shorter than the gated trees and
+# is padded up to them with the rest.
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc clock_buffer {name master input_net} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+set core [$block getCoreArea]
+set port_net [output_net [find_endpoint u_buf_port]]
+lassign [pin_center [$port_net getFirstOutput]] x y
+insert_buffer -net [$port_net getName] -buffer_cell $::env(TRUNK_HUB_CELL) -buffer_name port_root \
+    -net_name port_root_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+set port_net [output_net [[first_load [output_net [find_endpoint u_buf_port]]] getInst]]
+set port_groups [dict create]
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_center $iterm] x y
+    set edges [list [list west [expr {$x - [$core xMin]}]] [list east [expr {[$core xMax] - $x}]] \
+        [list north [expr {[$core yMax] - $y}]] [list south [expr {$y - [$core yMin]}]]]
+    dict lappend port_groups [lindex [lsort -integer -index 1 $edges] 0 0] $iterm
+}
+set buffer_master [[$block getDataBase] findMaster $::env(CTS_BUFFER)]
+set leaf_size $::env(CTS_PORT_LEAF_SIZE)
+set port_branches {}
+dict for {edge iterms} $port_groups {
+    set branch [clock_buffer port_branch_$edge $buffer_master $port_net]
+    place_at $branch {*}[centroid $iterms]
+    lappend port_branches $branch
+
+    # Runs along the edge
+    set axis [expr {$edge in {west east} ? 1 : 0}]
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [pin_center $iterm] $axis] $iterm]
+    }
+    set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set runs [expr {([llength $ordered] + $leaf_size - 1) / $leaf_size}]
+    set per_run [expr {([llength $ordered] + $runs - 1) / $runs}]
+    for {set run 0} {$run < $runs} {incr run} {
+        set members [lrange $ordered [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
+        set leaf [clock_buffer port_leaf_${edge}_$run $buffer_master [output_net $branch]]
+        place_at $leaf {*}[centroid $members]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect [output_net $leaf]
+        }
+    }
+    puts [format "port branch %-5s %3d registers in %d leaves, branch at (%.1f, %.1f)" $edge [llength $iterms] $runs \
+        {*}[lmap value [centroid $iterms] {ord::dbu_to_microns $value}]]
+}
+foreach net [list $port_net [output_net [find_endpoint u_buf_port]]] {
+    set roots [lsearch -all -inline -not -exact $roots [$net getName]]
+}
+detailed_placement
+
 # Local trees
 set buffer $::env(CTS_BUFFER)
 clock_tree_synthesis -clk_nets $roots -root_buf $buffer -buf_list $buffer -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -repair_clock_nets
 set tree_count [expr {[llength [$block getInsts]] - $start_count}]
+
+# Leaf buffers beside their registers
+# The builder can leave a leaf buffer far from its cluster, and the long wire
+# to its registers then sets the clock-pin slew. A leaf buffer more than
+# CTS_LEAF_DISTANCE from the centroid of its loads moves onto it.
+set leaf_limit [ord::microns_to_dbu $::env(CTS_LEAF_DISTANCE)]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match port_leaf_* [$inst getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+            set leaf 0
+        }
+        lappend loads $iterm
+    }
+    if {!$leaf || ![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $loads]}]
+    set center_y [expr {$sum_y / [llength $loads]}]
+    lassign [pin_center [$inst findITerm Y]] x y
+    if {abs($x - $center_x) + abs($y - $center_y) > $leaf_limit} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$center_x - [$master getWidth] / 2}] [expr {$center_y - [$master getHeight] / 2}]
+        incr moved_leaves
+    }
+}
+puts "leaf buffers moved onto their registers: $moved_leaves"
+detailed_placement
 
 # SRAMs on their register trees
 # Each SRAM gets a buffer of its own beside the clock pin, fed from the input
@@ -213,30 +335,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tolerance $::env(CTS_PAD_TOLERANCE)
 set pad_cells $::env(CTS_PAD_CELLS)
-set means {}
-foreach name $sclk_endpoints {
-    dict set means $name [mean_register_arrival [output_net [find_endpoint $name]]]
-}
-set target [tcl::mathfunc::max {*}[dict values $means]]
 set pad_count 0
-foreach name $sclk_endpoints {
-    set endpoint [find_endpoint $name]
-    set deficit [expr {$target - [dict get $means $name]}]
+
+proc pad_to_target {driver label target} {
+    set deficit [expr {$target - [mean_register_arrival [output_net $driver]]}]
     set stage 0
-    while {$deficit > $tolerance && $stage < 6} {
-        set net [output_net $endpoint]
+    while {$deficit > $::tolerance && $stage < 6} {
+        set net [output_net $driver]
         set before [mean_register_arrival $net]
         lassign [pin_center [$net getFirstOutput]] x y
-        set pad_name pad_${name}_$stage
-        insert_buffer -net [$net getName] -buffer_cell [lindex $pad_cells 0] -buffer_name $pad_name \
+        set pad_name pad_${label}_$stage
+        insert_buffer -net [$net getName] -buffer_cell [lindex $::pad_cells 0] -buffer_name $pad_name \
             -net_name ${pad_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        set pad [[first_load [output_net $endpoint]] getInst]
+        set pad [[first_load [output_net $driver]] getInst]
         set pad_name [$pad getName]
         set choice ""
-        foreach cell $pad_cells {
+        foreach cell $::pad_cells {
             replace_cell $pad_name $cell
             estimate_parasitics -placement
-            set added [expr {[mean_register_arrival [output_net $endpoint]] - $before}]
+            set added [expr {[mean_register_arrival [output_net $driver]] - $before}]
             if {$added <= $deficit && ($choice eq "" || $added > $best_added)} {
                 set choice $cell
                 set best_added $added
@@ -245,16 +362,36 @@ foreach name $sclk_endpoints {
         if {$choice eq ""} {
             remove_pad $pad
             estimate_parasitics -placement
-            puts [format "%-16s pad %d none fits, %.1f ps left" $name $stage $deficit]
+            puts [format "%-16s pad %d none fits, %.1f ps left" $label $stage $deficit]
             break
         }
         replace_cell $pad_name $choice
         estimate_parasitics -placement
         set deficit [expr {$deficit - $best_added}]
-        puts [format "%-16s pad %d %s adds %.1f ps, %.1f ps left" $name $stage $choice $best_added $deficit]
+        puts [format "%-16s pad %d %s adds %.1f ps, %.1f ps left" $label $stage $choice $best_added $deficit]
         incr stage
-        incr pad_count
+        incr ::pad_count
     }
+}
+
+# The port branches first, to the latest of the three
+set means {}
+foreach branch $port_branches {
+    dict set means [$branch getName] [mean_register_arrival [output_net $branch]]
+}
+set port_target [tcl::mathfunc::max {*}[dict values $means]]
+foreach branch $port_branches {
+    pad_to_target $branch [$branch getName] $port_target
+}
+
+# Then every endpoint below the trunk, to the latest endpoint
+set means {}
+foreach name $sclk_endpoints {
+    dict set means $name [mean_register_arrival [output_net [find_endpoint $name]]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach name $sclk_endpoints {
+    pad_to_target [find_endpoint $name] $name $target
 }
 detailed_placement
 
@@ -265,6 +402,34 @@ foreach name $sclk_endpoints {
     set mean [mean_register_arrival [output_net [find_endpoint $name]]]
     puts [format "%-16s %10.1f %10.1f" $name $mean [expr {$mean - $target}]]
 }
+foreach branch $port_branches {
+    set mean [mean_register_arrival [output_net $branch]]
+    puts [format "%-16s %10.1f %10.1f" [$branch getName] $mean [expr {$mean - $target}]]
+}
+
+# Clock-pin slew and the widest leaf
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "worst register clock-pin slew %.1f ps at %s (SS, placement parasitics)" $worst_slew $worst_pin]
+set widest 0
+set widest_net ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$span > $widest} {
+        set widest $span
+        set widest_net [$net getName]
+    }
+}
+puts [format "widest clock net %s, %.1f um half perimeter" $widest_net [ord::dbu_to_microns $widest]]
 
 # Propagated clocks and port budgets from the built trees
 set ::clock_tree_built 1
