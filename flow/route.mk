@@ -20,13 +20,28 @@ GRT_ENV = $(FLOW_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(
 
 grt: $(FLOW_DIR)/grt.odb
 
-# Hold repair in scan shift
-# Routing took up to 26 ps of hold from the scan-in ports' paths, whose port
-# buffers drive long wires to the first flop of each chain.
-SHIFT_HOLD_MARGIN = 30
+# tclk latency of the hclk and refclk trees matched to the sclk tree
+TCLK_DELAY_CELLS = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+TCLK_TOLERANCE = 6
 
-$(FLOW_DIR)/cts_shift.stamp: $(FLOW_DIR)/cts.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
+$(FLOW_DIR)/cts_tclk.stamp: $(FLOW_DIR)/cts.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/tclk_balance.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
+	  $(SLOW_LIBS) $(TCLK_DELAY_CELLS) $(TCLK_TOLERANCE))
+
+$(FLOW_DIR)/cts_tclk.odb: $(FLOW_DIR)/cts_tclk.stamp
+	@echo "$@"; $(FLOW_ENV) TCLK_DELAY_CELLS='$(TCLK_DELAY_CELLS)' TCLK_TOLERANCE=$(TCLK_TOLERANCE) \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/tclk_balance.tcl > $(FLOW_DIR)/cts_tclk.log 2>&1 || { tail -20 $(FLOW_DIR)/cts_tclk.log; exit 1; }
+	@grep -E '^u_mux_|^worst slew' $(FLOW_DIR)/cts_tclk.log
+
+# Hold repair in scan shift
+# The margin covers the change from placement to extracted parasitics on the
+# few shift paths that the trees leave short; the repair on the routed design
+# takes what routing changes beyond it.
+SHIFT_HOLD_MARGIN = 5
+
+$(FLOW_DIR)/cts_shift.stamp: $(FLOW_DIR)/cts_tclk.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/cts_tclk.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
 	  $(SLOW_LIBS) $(FAST_LIBS) $(SHIFT_HOLD_MARGIN) $(PLACE_DONT_USE))
 
 $(FLOW_DIR)/cts_shift.odb: $(FLOW_DIR)/cts_shift.stamp
@@ -86,21 +101,37 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(FLOW_SCRIPTS)/eco_extract.tcl
 	@echo "$@"; $(ROUTE_ENV) ECO_IN=$(FLOW_DIR)/route $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl \
 	  > $(FLOW_DIR)/route_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/route_extract.log; exit 1; }
 
+# Each repair stage extracts its rerouted result and times it in both modes at
+# SS, TT and FF, one session each, so that what is left is known before fill.
+ECO_VIEWS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
+
 define eco_stage
 $$(FLOW_DIR)/$(2).stamp: $$(FLOW_DIR)/$(1).odb FORCE
-	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC),\
-	  $$(SLOW_LIBS) $$(FAST_LIBS) $(3) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
+	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
+	  $$(FLOW_SCRIPTS)/report_final.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
+	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) \
+	  $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
 
 $$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef
 	@echo "$$@"; $$(ECO_ENV) ECO_IN=$$(FLOW_DIR)/$(1) ECO_OUT=$$(FLOW_DIR)/$(2) ECO_MODE=$(3) \
 	  $$(OPENROAD) $$(FLOW_SCRIPTS)/eco.tcl > $$(FLOW_DIR)/$(2).log 2>&1 || { tail -20 $$(FLOW_DIR)/$(2).log; exit 1; }
 	@grep -E '^eco:|^(slow|fast) |Number of violations' $$(FLOW_DIR)/$(2).log | tail -6
+	@$$(ROUTE_ENV) ECO_IN=$$(FLOW_DIR)/$(2) $$(OPENROAD) $$(FLOW_SCRIPTS)/eco_extract.tcl \
+	  > $$(FLOW_DIR)/$(2)_extract.log 2>&1 || { tail -20 $$(FLOW_DIR)/$(2)_extract.log; rm -f $$@; exit 1; }
+	@set -o pipefail; for view in $$(ECO_VIEWS); do \
+	  $$(FLOW_ENV) REPORT_STAGE=$(2) REPORT_MODE=$$$${view%_*} REPORT_CORNER=$$$${view#*_} $$(OPENROAD) \
+	    $$(FLOW_SCRIPTS)/report_final.tcl > $$(FLOW_DIR)/$(2)_$$$$view.rpt 2>&1 || { tail -20 $$(FLOW_DIR)/$(2)_$$$$view.rpt; rm -f $$@; exit 1; }; \
+	  printf '%-14s %s\n' $$$$view "$$$$(grep -E '^(setup|hold) WNS' $$(FLOW_DIR)/$(2)_$$$$view.rpt | tr '\n' ' ')"; \
+	done | tee $$(FLOW_DIR)/$(2)_timing.txt
+
+$$(FLOW_DIR)/$(2).spef: $$(FLOW_DIR)/$(2).odb
 endef
 $(eval $(call eco_stage,route,eco,func))
+$(eval $(call eco_stage,eco,eco_shift,shift))
 
 # Fill
-$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/eco.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
+$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco_shift.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/eco_shift.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
 
 $(FLOW_DIR)/fill.odb: $(FLOW_DIR)/fill.stamp
 	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl > $(FLOW_DIR)/fill.log 2>&1 || \
@@ -121,7 +152,7 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/fi
 # Timing of the routed design, each mode and corner in a session of its own
 define final_view
 $(FLOW_DIR)/final_$(1)_$(2).rpt: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/report_final.tcl
-	@echo "$$@"; $(FLOW_ENV) REPORT_MODE=$(1) REPORT_CORNER=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/report_final.tcl \
+	@echo "$$@"; $(FLOW_ENV) REPORT_STAGE=final REPORT_MODE=$(1) REPORT_CORNER=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/report_final.tcl \
 	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 	@mv $$@.log $$@
 	@grep -E '^(setup|hold) WNS' $$@
@@ -173,9 +204,32 @@ $(HANDOFF_DIR)/rdc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SD
 $(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc
 
 # Picture of the routed design
-.PHONY: picture
-picture: $(FLOW_DIR)/final.png
+# make picture PICTURE_OUT=build/picture/final.png
+PICTURE_OUT ?= $(FLOW_DIR)/final.png
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.tcl
-	@echo "$@"; $(FLOW_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+.PHONY: picture
+picture: $(PICTURE_OUT)
+
+$(PICTURE_OUT): $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) PICTURE_OUT=$@ $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/picture.py \
+	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+
+# Hold misses sorted by clock structure, on any stage's database
+# make hold-classes HOLD_STAGE=cts HOLD_MODE=shift
+HOLD_STAGE ?= cts
+HOLD_MODE ?= shift
+
+.PHONY: hold-classes
+
+hold-classes:
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) HOLD_ODB=$(FLOW_DIR)/$(HOLD_STAGE).odb HOLD_MODE=$(HOLD_MODE) HOLD_CORNER=$$corner \
+	  HOLD_SPEF=$(HOLD_SPEF) HOLD_REPORT=$(FLOW_DIR)/hold_classes_$(HOLD_STAGE)_$(HOLD_MODE)_$$corner.txt \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/hold_classes.tcl > $(FLOW_DIR)/hold_classes_$(HOLD_STAGE)_$(HOLD_MODE)_$$corner.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/hold_classes_$(HOLD_STAGE)_$(HOLD_MODE)_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/hold_classes_$(HOLD_STAGE)_$(HOLD_MODE)_$$corner.txt | head -20; done
+
+# Any Tcl script in the flow's environment, for reading a database by hand
+# make flow-tcl TCL=file.tcl
+flow-tcl:
+	$(FLOW_ENV) $(OPENROAD) $(TCL)

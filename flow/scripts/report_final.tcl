@@ -1,15 +1,16 @@
-# rdc timing of the routed design at one corner, on extracted parasitics
+# rdc timing of a routed stage in one mode at one corner, on extracted parasitics
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 set corner $::env(REPORT_CORNER)
 set mode $::env(REPORT_MODE)
+set stage $::env(REPORT_STAGE)
 read_corner $corner
-read_db $::env(FLOW_OUT)/final.odb
-read_spef $::env(FLOW_OUT)/final.spef
+read_db $::env(FLOW_OUT)/$stage.odb
+read_spef $::env(FLOW_OUT)/$stage.spef
 
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 
-puts "$mode mode, $corner corner, propagated clocks, extracted parasitics"
+puts "$stage: $mode mode, $corner corner, propagated clocks, extracted parasitics"
 foreach group [sta::path_group_names] {
     puts [report_group_slack $group]
 }

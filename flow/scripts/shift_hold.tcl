@@ -1,11 +1,11 @@
 # rdc hold repair in scan shift, on the clock-tree database
 # In shift every register is clocked by tclk, so paths that cross between the
 # sclk, hclk and refclk trees in function become paths of one clock here. The
-# hclk and refclk trees are about 200 ps shorter than the sclk tree, so their
-# registers' paths into sclk registers miss hold in shift and at scan capture.
+# trees' tclk latencies were matched in the step before, so what is left here
+# is the scan-in ports and the few chain links between leaves.
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 read_corners
-read_db $::env(FLOW_OUT)/cts.odb
+read_db $::env(FLOW_OUT)/cts_tclk.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
