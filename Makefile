@@ -35,6 +35,7 @@ include flow/scan.mk
 include flow/cts.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # What CI runs on every landing
 ci: check-cases mutants flow-ci early reset-sim slvt scan-sim

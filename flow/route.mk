@@ -184,14 +184,13 @@ HANDOFF_VIEWS = rdc.gds rdc.v rdc.spef rdc_slow.lib rdc_fast.lib rdc_func.sdc rd
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
+# The copies get a header line naming their generator and build.
 $(HANDOFF_DIR)/rdc.gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D); cp $< $@
-$(HANDOFF_DIR)/rdc.v: $(FLOW_DIR)/final.odb
-	@mkdir -p $(@D); cp $(FLOW_DIR)/final.v $@
-$(HANDOFF_DIR)/rdc.spef: $(FLOW_DIR)/final.odb
-	@mkdir -p $(@D); cp $(FLOW_DIR)/final.spef $@
+$(HANDOFF_DIR)/rdc.v $(HANDOFF_DIR)/rdc.spef: $(FLOW_DIR)/final.odb
 $(HANDOFF_DIR)/trunk_report.txt: $(FLOW_DIR)/trunk_report_final.txt
-	@mkdir -p $(@D); cp $< $@
+$(addprefix $(HANDOFF_DIR)/,rdc.gds rdc.v rdc.spef trunk_report.txt): $(FLOW_SCRIPTS)/handoff.tcl
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_COPY=$(@F) $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(HANDOFF_DIR)/rdc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
 	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(OPENROAD) \

@@ -115,7 +115,7 @@ misses = []
 
 def check(label, value, limit, unit="ps"):
     passed = value <= limit
-    lines.append(f"{label:42} {value:8.1f} {unit}   limit {limit:6.1f} {unit}   {'pass' if passed else 'MISS'}")
+    lines.append(f"{label:48} {value:8.1f} {unit}   limit {limit:6.1f} {unit}   {'pass' if passed else 'MISS'}")
     if not passed:
         misses.append(label)
 
@@ -160,6 +160,8 @@ check("trunk latency, pin to endpoint (late)", max(lates), MAX_TRUNK)
 check("endpoint arrival spread (late)", max(lates) - min(lates), MAX_GATE_SPREAD)
 check("insertion, pin to any sink (late)", insertion, MAX_INSERTION)
 check("skew over the registers (midpoint)", max(registers.values()) - min(registers.values()), MAX_SKEW)
+sinks = [(float(late) + float(early)) / 2 for _, _, late, early in rows]
+check("skew over all sinks, SRAMs included (midpoint)", max(sinks) - min(sinks), MAX_SKEW)
 check("port registers from the mean arrival", offset, PORT_SHARE * period)
 lines.append("")
 lines.append(f"{len(rows)} sclk sinks ({len(rows) - len(registers)} SRAMs), {len(ports)} port registers")
