@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/rdc.toml
 SIGNOFF_CORES := 8
 
-.PHONY: all ci cases check-cases bench mutants early signoff wake clean
+.PHONY: all ci cases check-cases bench mutants probes early signoff wake clean
 
 all: place
 
@@ -30,6 +30,11 @@ early: place
 wake:
 	bash tb/run_wake.sh
 
+# The bench's runs with the regional clocks and SRAM pins watched inside the
+# design, which the sign-off bench may not do
+probes:
+	bash tb/run_probes.sh
+
 include flow/flow.mk
 include flow/scan.mk
 include flow/cts.mk
@@ -38,7 +43,7 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # What CI runs on every landing
-ci: check-cases mutants flow-ci early reset-sim slvt scan-sim
+ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim
 
 # Full sign-off from the sources: the layout to GDS, the timing views of the
 # flow, the sign-off command and the project's own checks. Every part runs,

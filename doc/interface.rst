@@ -297,7 +297,11 @@ hclk registers
      - RO
      - 
      - [0] LOCKED (a time-out is outstanding); [1] SCLK_READY (the sclk side is out of reset and
-       cleared); [2] REFCLK_READY
+       cleared); [2] REFCLK_READY. After an ``sclk_rst_n`` pulse of at least three ``sclk`` plus
+       three ``hclk`` cycles, SCLK_READY reads 0 until four ``sclk`` plus four ``hclk`` cycles after
+       the pin rises and reads 1 from six ``sclk`` plus six ``hclk`` cycles after it (with ``sclk``
+       at 941.18 ps, from the sixth or seventh ``hclk`` edge after the rise). After a shorter pulse
+       it reads 1 at the latest nine ``sclk`` plus nine ``hclk`` cycles after the pin fell.
 
 CTRL reaches the ``sclk`` domain through two-flop synchronizers, so a change takes effect within
 four ``sclk`` cycles after the write completes. ADAPT_EN and CAPTURE_EN are taken at each sector

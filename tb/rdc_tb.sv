@@ -181,7 +181,9 @@ module rdc_tb;
     end
   end
 
-  always #2.0 hclk = !hclk;
+  localparam realtime HCLK_PERIOD = 4.0;
+
+  always #(HCLK_PERIOD / 2.0) hclk = !hclk;
 
   always #10.0 refclk = !refclk;
 
@@ -192,6 +194,14 @@ module rdc_tb;
   logic [23:0] drive_sample = 24'h0;
   bit          drive_random = 1'b0;
   logic        drive_reset_n = 1'b0;
+  realtime     reset_fall_time = 0.0;
+  realtime     reset_rise_time = 0.0;
+
+  always @(negedge sclk_rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge sclk_rst_n)
+    reset_rise_time = $realtime;
 
   // playback
   logic [31:0]  case_meta [8];
@@ -228,11 +238,11 @@ module rdc_tb;
   bit          model_adapt = 1'b0;
   bit          model_capture = 1'b0;
   bit          model_commit_seen = 1'b0;
-  bit          model_load_dropped = 1'b0;
   int          model_sector_id = 0;
   int          model_start_edge = 0;
   int          model_end_edge = 0;
   int          model_valid_count [64];
+  int          model_sector_start [64];
   bit          model_checks = 1'b0;
   logic [2:0]  bench_ctrl = 3'b011;
   bit          valid_history [32];
@@ -258,6 +268,7 @@ module rdc_tb;
   // det groups of each sector, for the capture words
   logic [31:0] recorded_words [64][256];
   int          recorded_count [64];
+  int          first_det_edge [64];
 
   // one model step per sclk edge
   always @(posedge sclk) begin : sequence_model
@@ -292,8 +303,9 @@ module rdc_tb;
       capture_overruns = 0;
       capture_active = 1'b0;
     end else begin
-      // A read gate sampled 0 ends the sector at once, whatever the gate does in the next cycle.
-      valid = fmt_read_gate === 1'b1 && fmt_servo_gate === 1'b0 && model_state == RUN && model_rg && !model_load_dropped;
+      // The load ignores the read gate. From edge k+4 on, a read gate sampled 0 ends the sector at
+      // once, whatever the gate does in the next cycle.
+      valid = fmt_read_gate === 1'b1 && fmt_servo_gate === 1'b0 && model_state == RUN && model_rg;
       if (valid) begin
         last_valid_edge = edge_count;
         model_valid_count[model_sector_id & 63]++;
@@ -316,8 +328,8 @@ module rdc_tb;
             model_adapt = bench_ctrl[0];
             model_capture = bench_ctrl[1];
             model_commit_seen = 1'b0;
-            model_load_dropped = 1'b0;
             model_start_edge = edge_count - 1;
+            model_sector_start[model_sector_id & 63] = model_start_edge;
             if (model_capture) begin
               if (capture_full[capture_next]) begin
                 if (capture_overruns < 255)
@@ -332,8 +344,6 @@ module rdc_tb;
           end
         end
         LOAD: begin
-          if (!model_rg)
-            model_load_dropped = 1'b1;
           if (model_count == 3) begin
             model_state = RUN;
             load_edge = edge_count + 1;
@@ -342,7 +352,7 @@ module rdc_tb;
           end
         end
         RUN: begin
-          if (!model_rg || model_load_dropped) begin
+          if (!model_rg) begin
             model_state = ENDING;
             model_count = 1;
             model_end_edge = edge_count - 1;
@@ -439,6 +449,8 @@ module rdc_tb;
 
       if (det_valid === 1'b1 && edge_count >= 7) begin
         slot = sector_history[(edge_count - 7) & 31] & 63;
+        if (recorded_count[slot] == 0)
+          first_det_edge[slot] = edge_count;
         if (recorded_count[slot] < 256)
           recorded_words[slot][recorded_count[slot]] = det_sample;
         recorded_count[slot]++;
@@ -502,17 +514,20 @@ module rdc_tb;
   logic [31:0] beat_rdata [16];
   int          beat_response [16];
   int          beat_waits [16];
+  realtime     beat_time [16];
   bit          address_taken = 1'b0;
   bit          abort_on_hclk_reset = 1'b0;
   int          release_with_address = 0;
   int          bus_beats = 1;
+  bit          bus_singles = 1'b0;
   bit          bus_write = 1'b0;
   logic [2:0]  bus_size = 3'd2;
   bit          bus_busy = 1'b0;
 
   // Every transfer runs in this one process so that its code is compiled once.
   // Beats are pipelined: the next address is driven during the current data phase,
-  // and an ERROR cancels the rest of a burst in its first cycle.
+  // and an ERROR cancels the rest of a burst in its first cycle. With bus_singles set the
+  // beats go out as back-to-back single transfers, which may repeat one address.
   initial begin : bus_engine
     int  beat;
     int  waits;
@@ -533,7 +548,7 @@ module rdc_tb;
       ahb_htrans = 2'b10;
       ahb_hwrite = bus_write;
       ahb_hsize = bus_size;
-      ahb_hburst = bus_beats == 1 ? 3'b000 : (bus_beats == 4 ? 3'b011 : 3'b001);
+      ahb_hburst = (bus_beats == 1 || bus_singles) ? 3'b000 : (bus_beats == 4 ? 3'b011 : 3'b001);
       if (release_with_address == 1)
         hclk_rst_n = 1'b1;
       else if (release_with_address == 2)
@@ -552,13 +567,14 @@ module rdc_tb;
       stop = 1'b0;
       for (beat = 0; beat < bus_beats && !stop; beat++) begin
         @(posedge hclk);
+        beat_time[beat] = $realtime;
         if (beat == 0)
           address_taken = 1'b1;
         @(negedge hclk);
         ahb_hwdata = bus_write ? beat_wdata[beat] : 32'h0;
         if (beat + 1 < bus_beats) begin
           ahb_haddr = beat_address[beat + 1];
-          ahb_htrans = 2'b11;
+          ahb_htrans = bus_singles ? 2'b10 : 2'b11;
         end else begin
           ahb_htrans = 2'b00;
           ahb_hsel = 1'b0;
@@ -1088,6 +1104,78 @@ module rdc_tb;
     check_case_results(1'b1, 1'b1);
   endtask
 
+  // bench sector whose read gate is sampled 0 at edges k+dip_first to k+dip_last and 1 at the
+  // other edges from k to k+length-1
+  task automatic dip_sector(input int zone, input int dip_first, input int dip_last, input int length);
+    @(posedge sclk);
+    drive_zone = 9'(zone);
+    for (int cycle = 0; cycle < length; cycle++) begin
+      drive_read_gate = cycle < dip_first || cycle > dip_last;
+      @(posedge sclk);
+    end
+    drive_read_gate = 1'b0;
+  endtask
+
+  // read-gate dips during the load: one over by edge k+4 leaves the sector running, one that
+  // still samples 0 at k+4 ends it, and the gate high again starts the next sector at k+19
+  task automatic test_read_gate_dips();
+    int set;
+    int id;
+    int sectors;
+    int start;
+    int length;
+    int groups;
+    int dip_first [4] = '{1, 3, 4, 2};
+    int dip_last [4] = '{3, 3, 4, 4};
+    logic [31:0] count_before;
+    string what;
+
+    minimum_checks = minimum_checks + 40;
+    set = unused_set(SET_DEPTH - 1);
+    write_set(set, bench_set(8));
+    write_reg(REG_CTRL, 32'h1);
+    model_checks = 1'b1;
+    drive_random = 1'b1;
+    sclk_wait(8);
+
+    for (int variant = 0; variant < 4; variant++) begin
+      what = $sformatf("read gate sampled 0 at k+%0d to k+%0d", dip_first[variant], dip_last[variant]);
+      read_reg(REG_SECTOR_COUNT, count_before);
+      sectors = model_sectors;
+      length = 60;
+      dip_sector(set, dip_first[variant], dip_last[variant], length);
+      sclk_wait(30);
+      id = model_sector_id;
+
+      if (dip_last[variant] < 4) begin
+        check(model_sectors == sectors + 1, $sformatf("%s: the bench's sequence started %0d sectors, expected 1", what, model_sectors - sectors));
+        start = model_sector_start[id & 63];
+        groups = length - 5;
+        check(recorded_count[id & 63] == groups,
+              $sformatf("%s: %0d groups on det_sample, expected %0d (edges k+5 to k+%0d)", what, recorded_count[id & 63], groups, length - 1));
+        check(recorded_count[id & 63] == 0 || first_det_edge[id & 63] == start + 12,
+              $sformatf("%s: first det_valid at k+%0d, expected k+12", what, first_det_edge[id & 63] - start));
+        expect_reg(REG_SECTOR_COUNT, {count_before[31:16] + 16'd1, count_before[15:0] + 16'd1}, 32'hFFFF_FFFF,
+                   {what, ": one sector started and written back"});
+      end else begin
+        // the sector ends with no valid group, and the next one starts as soon as the controller is idle
+        check(model_sectors == sectors + 2, $sformatf("%s: the bench's sequence started %0d sectors, expected 2", what, model_sectors - sectors));
+        start = model_sector_start[(id - 1) & 63];
+        groups = length - 24;
+        check(recorded_count[(id - 1) & 63] == 0,
+              $sformatf("%s: the sector put %0d groups on det_sample, expected none", what, recorded_count[(id - 1) & 63]));
+        check(recorded_count[id & 63] == groups,
+              $sformatf("%s: the sector that follows put %0d groups on det_sample, expected %0d (edges k+24 to k+%0d)",
+                        what, recorded_count[id & 63], groups, length - 1));
+        check(recorded_count[id & 63] == 0 || first_det_edge[id & 63] == start + 31,
+              $sformatf("%s: first det_valid of the sector that follows at k+%0d, expected k+31", what, first_det_edge[id & 63] - start));
+        expect_reg(REG_SECTOR_COUNT, {count_before[31:16] + 16'd1, count_before[15:0] + 16'd2}, 32'hFFFF_FFFF,
+                   {what, ": two sectors started, only the second written back"});
+      end
+      expect_sector_count({what, ": SECTOR_COUNT against the bench's sector sequence"});
+    end
+  endtask
+
   // sector starts and ends of the case stimulus, by the same sequence as the live model
   int case_sector_count = 0;
   int case_sector_start [64];
@@ -1099,14 +1187,12 @@ module rdc_tb;
     int   count;
     bit   armed;
     bit   started;
-    bit   dropped;
     logic rg;
     logic sv;
     logic [8:0] zone;
     state = IDLE;
     count = 0;
     armed = 1'b1;
-    dropped = 1'b0;
     rg = 1'b0;
     sv = 1'b0;
     zone = 9'h0;
@@ -1120,7 +1206,6 @@ module rdc_tb;
             count = 1;
             armed = 1'b0;
             started = 1'b1;
-            dropped = 1'b0;
             if (case_sector_count < 64) begin
               case_sector_start[case_sector_count] = i - 1;
               case_sector_end[case_sector_count] = case_length;
@@ -1130,15 +1215,13 @@ module rdc_tb;
           end
         end
         LOAD: begin
-          if (!rg)
-            dropped = 1'b1;
           if (count == 3)
             state = RUN;
           else
             count++;
         end
         RUN: begin
-          if (!rg || dropped) begin
+          if (!rg) begin
             state = ENDING;
             count = 1;
             if (case_sector_count <= 64)
@@ -1681,6 +1764,97 @@ module rdc_tb;
     write_reg(REG_IRQ_STATUS, 32'h1);
   endtask
 
+  // BRIDGE_STATUS read at every hclk edge across an sclk reset of width cycles, which falls lead
+  // cycles after the first address phase; ready_edge is the hclk edge after the rise of the pin
+  // from which SCLK_READY reads 1
+  task automatic sclk_ready_latency(input int width, input int lead, output int ready_edge);
+    realtime fall;
+    realtime rise;
+    realtime ready_time;
+    realtime still_low;
+    realtime high_by;
+    bit long_reset;
+    bit seen_low;
+    string what;
+
+    for (int beat = 0; beat < 16; beat++)
+      beat_address[beat] = REG_BRIDGE_STATUS;
+    bus_singles = 1'b1;
+    address_taken = 1'b0;
+    fork
+      ahb_transfer(16, 1'b0, 3'd2);
+      begin
+        wait (address_taken);
+        sclk_wait(lead + 1);
+        drive_reset_n = 1'b0;
+        sclk_wait(width);
+        drive_reset_n = 1'b1;
+      end
+    join
+    bus_singles = 1'b0;
+
+    fall = reset_fall_time;
+    rise = reset_rise_time;
+    what = $sformatf("SCLK_READY after an sclk reset of %0d cycles", width);
+    long_reset = rise - fall >= 3.0 * (sclk_period + HCLK_PERIOD);
+    still_low = rise + 4.0 * (sclk_period + HCLK_PERIOD);
+    high_by = long_reset ? rise + 6.0 * (sclk_period + HCLK_PERIOD) : fall + 9.0 * (sclk_period + HCLK_PERIOD);
+    check(beat_response[15] == OKAY && beat_time[15] > high_by && beat_time[0] < rise,
+          $sformatf("bench: %s, the reads from %0.3f to %0.3f ns do not span the rise at %0.3f ns and the bound at %0.3f ns",
+                    what, beat_time[0], beat_time[15], rise, high_by));
+    ready_time = 0.0;
+    seen_low = 1'b0;
+    for (int beat = 0; beat < 16; beat++) begin
+      if (beat_response[beat] != OKAY) begin
+        fail($sformatf("%s: BRIDGE_STATUS read %0d got %s", what, beat, response_name(beat_response[beat])));
+        continue;
+      end
+      if (beat_rdata[beat][1] !== 1'b1) begin
+        ready_time = 0.0;
+        seen_low = 1'b1;
+      end else if (ready_time == 0.0) begin
+        ready_time = beat_time[beat];
+      end
+      if (long_reset && beat_time[beat] > rise && beat_time[beat] <= still_low)
+        check(beat_rdata[beat][1] === 1'b0, $sformatf("%s: read 1 at %0.3f ns after the rise, before the earliest bound of %0.3f ns",
+                                                      what, beat_time[beat] - rise, still_low - rise));
+      if (beat_time[beat] > high_by)
+        check(beat_rdata[beat][1] === 1'b1, $sformatf("%s: read 0 at %0.3f ns after the rise, after the latest bound of %0.3f ns",
+                                                      what, beat_time[beat] - rise, high_by - rise));
+    end
+    check(seen_low, $sformatf("%s: SCLK_READY never read 0", what));
+
+    ready_edge = 0;
+    for (int beat = 0; beat < 16; beat++)
+      if (beat_time[beat] > rise && beat_time[beat] <= ready_time)
+        ready_edge++;
+    $display("resets: %s reads 1 from hclk edge %0d after the rise (%0.3f ns, %0.2f sclk cycles; reset of %0.3f ns)",
+             what, ready_edge, ready_time - rise, (ready_time - rise) / sclk_period, rise - fall);
+  endtask
+
+  // reset phases spread over two hclk periods, so that both the sixth and the seventh edge occur
+  task automatic sclk_ready_sweep();
+    int ready_edge;
+    bit nominal;
+    bit reached [16];
+
+    nominal = sclk_period > 0.93 && sclk_period < 0.95;
+    for (int lead = 0; lead < 10; lead++) begin
+      sclk_ready_latency(lead < 5 ? 16 : 20, lead, ready_edge);
+      reached[ready_edge & 15] = 1'b1;
+      if (nominal)
+        check(ready_edge == 6 || ready_edge == 7,
+              $sformatf("SCLK_READY read 1 from hclk edge %0d after the sclk reset, expected the sixth or seventh", ready_edge));
+      wait_bridge_ready("after an sclk reset of the SCLK_READY sweep", 1'b0);
+    end
+    if (nominal)
+      check(reached[6] && reached[7], "bench: the SCLK_READY sweep did not reach both the sixth and the seventh hclk edge");
+    for (int lead = 0; lead < 4; lead++) begin
+      sclk_ready_latency(lead < 2 ? 4 : 8, lead, ready_edge);
+      wait_bridge_ready("after a short sclk reset of the SCLK_READY sweep", 1'b0);
+    end
+  endtask
+
   // resets
   task automatic test_resets();
     logic [191:0] value_a;
@@ -1998,6 +2172,10 @@ module rdc_tb;
       expect_reg(coef_address('h0C2, 3), value_c[127:96], 32'hFFFF_FFFF, "read once sclk has answered the hclk reset");
       expect_hclk_reg(REG_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS once sclk has answered the hclk reset");
     end
+
+    // SCLK_READY latency after sclk resets
+    sclk_ready_sweep();
+    expect_set('h0C2, value_c, "set 0C2 after the SCLK_READY sweep");
   endtask
 
   // firmware against a running sector
@@ -2207,6 +2385,8 @@ module rdc_tb;
     wait (tests_started);
     if (test_name inside {"sector", "back_to_back", "servo", "gates", "saturation"}) begin
       run_case(test_name, 8);
+      if (test_name == "gates")
+        test_read_gate_dips();
       test_finished = 1'b1;
     end
   end
