@@ -35,10 +35,11 @@ FLOW_ENV = env TMPDIR=/tmp FLOW_OUT=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2) $(TOOL_VERSIONS)'; } > $@.new && \
   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: synth floorplan pdn place check-floorplan flow-ci flow-clean FORCE
+.PHONY: synth unit-cells floorplan pdn place check-floorplan flow-ci flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth.v
+unit-cells: $(FLOW_DIR)/unit_cells.txt
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place_func.rpt $(FLOW_DIR)/place_shift.rpt
@@ -53,6 +54,23 @@ $(FLOW_DIR)/synth.stamp: $(RTL_FILES) FORCE
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	@echo "$@"; $(FLOW_ENV) $(YOSYS) -q -l $(FLOW_DIR)/synth.log -c $(FLOW_SCRIPTS)/synth.tcl
 	@grep -E ' cells$$|Chip area' $(FLOW_DIR)/synth_stat.txt | tail -2
+
+# Cells per unit
+# The units are synthesized as modules with the flat synthesis' settings. The
+# flat result is read from the flow's own build folder for comparison.
+UNIT_INSTANCES = u_clocking u_input u_fir u_slicer u_timing_loop u_gain_loop u_baseline_loop \
+  u_lms u_coef_store u_capture u_sector_ctrl u_bridge u_ahb_slave u_zone_counter
+FLAT_STAT ?= build/flow/synth_stat.txt
+
+$(FLOW_DIR)/unit_cells.stamp: $(RTL_FILES) FORCE
+	@$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_SCRIPTS)/unit_cells.tcl $(FLOW_SCRIPTS)/abc_delay.script $(wildcard $(FLAT_STAT)),\
+	  $(FIR_TAPS) $(SYNTH_LIBS) $(DFF_LIB) $(DONT_USE_CELLS) $(SYNTH_CLOCK_PS) $(TIEHI_CELL) $(TIELO_CELL) \
+	  $(UNIT_INSTANCES) $(FLAT_STAT))
+
+$(FLOW_DIR)/unit_cells.txt: $(FLOW_DIR)/unit_cells.stamp
+	@echo "$@"; $(FLOW_ENV) UNIT_INSTANCES='$(UNIT_INSTANCES)' FLAT_STAT=$(FLAT_STAT) \
+	  $(YOSYS) -q -l $(FLOW_DIR)/unit_cells.log -c $(FLOW_SCRIPTS)/unit_cells.tcl
+	@cat $@
 
 # Floorplan, macros, pins, taps and scan flops
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
