@@ -80,7 +80,8 @@ report_means "tclk arrival by tree, before"
 
 # Delay stages
 # Each stage goes in front of the mux's tclk input and tries every cell, and
-# keeps the one that adds the most without passing the sclk tree's mean.
+# keeps the one that adds the most without passing the sclk tree's mean by
+# more than TCLK_TOLERANCE. The repairs later must not resize or remove them.
 set delay_cells $::env(TCLK_DELAY_CELLS)
 set tolerance $::env(TCLK_TOLERANCE)
 set target [mean_arrival u_mux_sclk]
@@ -124,6 +125,7 @@ foreach mux {u_mux_hclk u_mux_refclk} {
             break
         }
         replace_cell $name $choice
+        [$block findInst $name] setDoNotTouch 1
         estimate_parasitics -placement
         puts [format "%-14s stage %2d %-22s adds %5.1f ps, %6.1f ps left" $mux $stage $choice \
             $best_added [expr {$deficit - $best_added}]]
