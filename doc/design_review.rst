@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it, working concrete
 cases through the requirements and the plan. A second reading of the plan later added D11 to
-D15. Each finding below held for the plan as it stood, and the specification now carries its
-fix. Bench runs are named as in ``design.json`` (``test=NAME``); the other checks are sign-off
-checks or the project's own scripts, and the runs that produced their figures are in ``runs/``.
+D15. D16 and D17 came from the closure runs, and their fixes were given to a reader who had no
+part in them. Each finding below held for the design as it stood, and the specification now
+carries its fix. Bench runs are named as in ``design.json`` (``test=NAME``); the other checks
+are sign-off checks or the project's own scripts, and the runs that produced their figures are
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,23 @@ checks or the project's own scripts, and the runs that produced their figures ar
      - After an sclk reset no sector starts until the read gate has been sampled 0 and then 1
        (the armed flag, set only by a real sample of the pin).
      - bench ``resets``
+   * - D16
+     - The set load formed the slicer's feedback sums from the set word in the same cycle, so
+       the path ran from the coefficient SRAM output registers at the south edge through the
+       set-word mux and a ten-bit sum to the slicer at the west, 20 cells deep, and missed
+       setup at SS by 1.1 ps in run F02.
+     - low
+     - The load copies t0, t1 and t2 beside the slicer at k+5 and the sums are formed at k+6,
+       five edges before the first valid group reaches stage 6.
+     - every bench run (the loops compare cycle by cycle with the model); sign-off ``slack``
+       (run F03)
+   * - D17
+     - In shift and scan capture every register is clocked by tclk through its domain's
+       mux, and the hclk and refclk trees reach their registers 136 and 176 ps before the
+       sclk tree, so data launched on them races into sclk registers at each capture (57
+       paths down to -145.4 ps at SS on F02's clock-tree database).
+     - medium
+     - Delay cells on the tclk input of the hclk and refclk muxes, which only scan mode
+       selects, match their trees' mean tclk arrival to the sclk tree's.
+     - run C04; sign-off ``slack`` in shift at SS, TT and FF (run F03); shift simulation of
+       the final netlist (``make scan-sim-final``)

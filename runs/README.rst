@@ -21,6 +21,7 @@ deck in a sign-off run.
      - overflow
      - DRC
      - area
+     - static IR drop
    * - :doc:`p00_place_taps8_first`
      - RTL before the slicer and gain-loop split, FIR_TAPS 8
      - placement
@@ -30,6 +31,7 @@ deck in a sign-off run.
      - not run
      - not run
      - not recorded
+     - not run
    * - :doc:`p01_place_taps8`
      - commit 4d92c38, FIR_TAPS 8
      - placement
@@ -39,6 +41,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 3,686.8 um2 cells and 5,617.9 um2 SRAM synthesized; die 196.0 x 98.0 um
+     - not run
    * - :doc:`p02_place_taps10`
      - commit 0a1b1a6, FIR_TAPS 10
      - placement
@@ -48,7 +51,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 10,243 um2 placed (cells, taps and SRAM); die 199.8 x 99.9 um
-
+     - not run
    * - :doc:`p03_place_taps10`
      - commit 635310e, FIR_TAPS 10
      - placement
@@ -58,7 +61,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 10,297 um2 placed (cells, taps and SRAM); die 199.8 x 99.9 um
-
+     - not run
    * - :doc:`p04_place_taps10`
      - commit 73c711f, FIR_TAPS 10
      - placement
@@ -68,6 +71,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 10,290 um2 placed (cells, taps and SRAM); die 199.8 x 99.9 um
+     - not run
    * - :doc:`c01_cts_first`
      - commit 635310e, scan-stitched
      - clock tree and repair
@@ -77,7 +81,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 513 cells added
-
+     - not run
    * - :doc:`c02_cts_second`
      - commit 928bb47, ``scan_en`` at zero input delay, placed again
      - clock tree and repair
@@ -87,7 +91,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 502 cells added
-
+     - not run
    * - :doc:`g01_grt_first`
      - the C02 database
      - global route
@@ -97,7 +101,7 @@ deck in a sign-off run.
      - 0
      - not run
      - as C02
-
+     - not run
    * - :doc:`c03_cts_third`
      - commit bcf1c15, restructured FIR stage 3, buffered scan ports
      - clock tree and repair
@@ -107,6 +111,7 @@ deck in a sign-off run.
      - not run
      - not run
      - 34,475 cells synthesized, 9,821 um2 with SRAMs
+     - not run
    * - :doc:`g02_grt_repair`
      - the C03 database, clocks on M5 to M7, repair at SS and FF
      - global route and repair
@@ -116,6 +121,7 @@ deck in a sign-off run.
      - 0
      - not run
      - 1,364 cells added by repair
+     - not run
    * - :doc:`r01_route_first`
      - the C03 flow rebuilt with renamed trunk nets
      - detailed route, stopped
@@ -125,6 +131,7 @@ deck in a sign-off run.
      - 0
      - 39 router markers (rectangle rule, trunk wires)
      - 
+     - not run
    * - :doc:`f01_full_first`
      - commit 5e9b62d, gates opening on the next state, shift hold repair, ECO stage
      - GDS and full sign-off (FAIL)
@@ -134,7 +141,7 @@ deck in a sign-off run.
      - 0
      - 0 router markers; 30 deck markers
      - 37,062 placed cells, 4,862 um2, 55.9%
-
+     - 14.08% VDD, 12.22% VSS
    * - :doc:`f02_full_release`
      - commit 88a6126, mesh power grid, 30 ps shift hold margin; ``make signoff`` from a clean clone
      - GDS and full sign-off (FAIL: slack, clocks)
@@ -144,6 +151,27 @@ deck in a sign-off run.
      - 0
      - 0 router markers; 0 deck markers beyond a stock block's
      - 41,824 placed cells, 5,211 um2, 57.7%
+     - 2.46%
+   * - :doc:`c04_shift_hold_classes`
+     - F02's clock-tree database (commit 88a6126), shift hold sorted by cause; tclk balance
+     - clock tree, shift hold repair
+     - not timed in func
+     - not timed in func
+     - -145.4 ps shift (SS) before, +5.0 ps shift (FF) after repair
+     - not run
+     - not run
+     - 1,117 shift hold buffers (6,631 in F02)
+     - not run
+   * - :doc:`c05_port_tree`
+     - F02's trunk database (commit 88a6126), port tree by edge, leaf buffers moved
+     - clock tree
+     - +3.2 ps
+     - 0
+     - +15.3 ps func (SS)
+     - not run
+     - not run
+     - clock-pin slew 43.6 ps at SS (76.2 ps in F02)
+     - not run
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and
