@@ -89,10 +89,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	@grep -E 'Number of violations|Total wire length = |ANT-000[12]' $(FLOW_DIR)/route.log | tail -4
 
 # Timing repair on the routed design in func, on its extracted parasitics
+# The reroute after the repair moves slack by a few ps either way (F02: from
+# -12.8 ps repaired to -1.1 ps signed off), so setup keeps 5 ps in hand.
+ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
-  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+  GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
 
 .PHONY: eco
 eco: $(FLOW_DIR)/eco.odb
@@ -109,7 +113,7 @@ define eco_stage
 $$(FLOW_DIR)/$(2).stamp: $$(FLOW_DIR)/$(1).odb FORCE
 	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
 	  $$(FLOW_SCRIPTS)/report_final.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
-	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) \
+	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) \
 	  $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
 
 $$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef

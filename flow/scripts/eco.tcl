@@ -37,7 +37,7 @@ set_global_routing_layer_adjustment $::env(GRT_SIGNAL_LAYERS) $::env(GRT_LAYER_A
 global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 if {$mode eq "func"} {
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
