@@ -125,7 +125,6 @@ foreach mux {u_mux_hclk u_mux_refclk} {
             break
         }
         replace_cell $name $choice
-        [$block findInst $name] setDoNotTouch 1
         estimate_parasitics -placement
         puts [format "%-14s stage %2d %-22s adds %5.1f ps, %6.1f ps left" $mux $stage $choice \
             $best_added [expr {$deficit - $best_added}]]
@@ -159,5 +158,13 @@ foreach inst [$block getInsts] {
     set worst [expr {max($worst, $slew)}]
 }
 puts [format "worst slew at a delay cell output %.1f ps" $worst]
+
+# Held from here on, once their supply pins are connected, since global
+# connection skips a cell that is marked do-not-touch
+foreach inst [$block getInsts] {
+    if {[string match tclk_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 write_db $::env(FLOW_OUT)/cts_tclk.odb
