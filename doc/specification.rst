@@ -507,6 +507,65 @@ die, fed as block pins on M9. The mesh runs over the SRAMs and meets their M4 su
 Each active SRAM is taken as 3 mW. Channels beside macros are at least 14 um wide, since
 narrower rows beside a macro get no tap.
 
+Grid resistance
+~~~~~~~~~~~~~~~
+
+The platform's per-length layer values for estimated parasitics stop at M7, and the kit's
+technology LEF has no resistance on any layer. The ASAP7 Design Rule Manual (PDK release 1p7,
+section 3.18, tables 3.18.1 and 3.18.2) gives M8 and M9 the same width and spacing rules and no
+thickness. The one source for M8 and M9 is the ASAP7 platform's OpenRCX extraction rules, whose
+resistance table for each metal holds a resistance per length at the layer's minimum width
+(40 nm for M8 and M9). Multiplied by that width it gives the sheet resistance. M7 is shown for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - minimum width, pitch
+     - straps in the grid
+     - per length at minimum width (extraction rules)
+     - sheet resistance (per length times width)
+     - taken by sign-off (its own table)
+   * - M7
+     - 32 nm, 64 nm
+     - 0.544 um risers under the M9 straps
+     - 12.51 ohm/um
+     - 0.400 ohm/sq
+     - 0.401 ohm/sq
+   * - M8
+     - 40 nm, 80 nm
+     - 1.6 um, a VDD and VSS pair every 19.2 um, horizontal
+     - 8.447 ohm/um
+     - 0.338 ohm/sq
+     - 0.401 ohm/sq
+   * - M9
+     - 40 nm, 80 nm
+     - 1.6 um, a VDD and VSS pair every 38.24 um, vertical
+     - 8.895 ohm/um
+     - 0.356 ohm/sq
+     - 0.401 ohm/sq
+
+M9 comes out 5% more resistive per square than M8 at the same width. The design rule manual
+treats the two layers alike and gives no thickness, so the difference lies in the stack model
+from which the extraction table was made, and nothing in the kit tells whether that model has
+a thinner M9 or a more resistive one. We take the table as it stands.
+
+Sign-off's static drop check does not use the flow's values. For ASAP7 it sets its own sheet
+resistances, M1 to M7 from the platform's per-length values and, for M8 and M9, M7's
+0.401 ohm/sq, which is 19% and 13% above the table. The drop hardly depends on these two
+layers, because the M9 pins cover the whole straps and the risers stand under them, so little
+current runs along M8 or M9. With run F02's workload power the worst VDD drop is 2.458% with
+sign-off's values, 2.457% with the table's, 2.462% with twice sign-off's (0.802 ohm/sq) and
+2.438% with M8 and M9 taken as ideal. Almost all of the drop is made below M8.
+
+The grid stage sets these values in the database (8.447e-3 and 8.895e-3 kohm/um, read with the
+slow corner's Liberty units) and stops if either layer then holds a sheet resistance outside
+0.3 to 0.4 ohm/sq. Up to run F03 it set 8.4e-3 and 8.9e-3 with no Liberty read, which OpenROAD
+took as ohm per metre, so the database held 3.4e-10 and 3.6e-10 ohm/sq. No figure of those runs
+used them (the grid check tests connectivity only, extraction reads the rules and sign-off sets
+its own), but a drop analysis on those databases would have taken M8 and M9 as ideal.
+
 Sizes and margins
 -----------------
 

@@ -83,7 +83,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 
 # Power grid
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/floorplan.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl,$(STRAP_WIDTH) $(STRAP_PITCH) $(MESH_PITCH))
+	@$(call stamp,$(FLOW_DIR)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(SLOW_LIBS) $(STRAP_WIDTH) $(STRAP_PITCH) $(MESH_PITCH))
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
 	@echo "$@"; $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/pdn.log $(FLOW_SCRIPTS)/pdn.tcl

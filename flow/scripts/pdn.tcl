@@ -66,9 +66,21 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# M8 and M9 have no resistance in the platform, which stops the grid check.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# M8 and M9 resistance
+# The platform gives none, so a drop analysis on the database would stop or
+# take them as ideal. The values are the extraction rules' per-length figures
+# at minimum width, in the Liberty units (kohm/um) that the slow corner sets;
+# the specification derives them (Grid resistance).
+read_corner slow
+foreach {layer resistance} {M8 8.447e-3 M9 8.895e-3} {
+    set_layer_rc -layer $layer -resistance $resistance
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set sheet [expr {[$tech_layer getResistance]}]
+    if {$sheet < 0.3 || $sheet > 0.4} {
+        error "$layer holds [format %.3g $sheet] ohm/sq, not the 0.34 to 0.36 derived"
+    }
+    puts [format "%s: %.3f ohm/sq" $layer $sheet]
+}
 
 check_supply_pins
 foreach net {VDD VSS} {
