@@ -390,8 +390,18 @@ foreach name $sclk_endpoints {
     dict set means $name [mean_register_arrival [output_net [find_endpoint $name]]]
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "target mean %.1f ps" $target]
+
+# A tree's target can sit lower than the common one by a measured amount. The
+# coefficient tree runs along the whole SRAM row, and its routed arrival falls
+# less from the placement estimate than the compact trees' do: in run F03 its
+# mean fell 23 ps against 25 to 42 ps (33 ps on average) for the others, so a
+# pad that matched its mean at this stage made its SRAM clock pins the latest
+# sinks after routing (insertion 350.7 ps).
+set offsets $::env(CTS_TARGET_OFFSETS)
 foreach name $sclk_endpoints {
-    pad_to_target [find_endpoint $name] $name $target
+    set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
+    pad_to_target [find_endpoint $name] $name [expr {$target - $offset}]
 }
 detailed_placement
 
