@@ -172,7 +172,29 @@ deck in a sign-off run.
      - not run
      - clock-pin slew 43.6 ps at SS (76.2 ps in F02)
      - not run
+   * - :doc:`drc_v1_study`
+     - F01 and F02 layouts, the kit's V1 rules on the whole die
+     - DRC study
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - V1.S.3: 28 in F01, 0 in F02 (whole die)
+     - not recorded
+     - not run
+   * - :doc:`f03_full_closure`
+     - commit 6148561, tclk balance, port tree by edge, slicer load in two steps; ``make signoff``
+       from a clean clone
+     - GDS and full sign-off (FAIL: pending rows to remove, record); trunk report missed
+       insertion by 0.7 ps
+     - +1.3 ps (SS), +267.9 ps (FF)
+     - 0
+     - +5.6 ps func (FF), +0.6 ps shift (FF)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 37,242 placed cells, 4,882 um2, 56.0%
+     - 2.458%
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and
-``signoff.csv`` holds the main figures of F02 as sign-off recorded them.
+``signoff.csv`` holds the main figures of the latest full run as sign-off recorded them.

@@ -69,6 +69,40 @@ Later checks
    * - ``scripts/wake_netlist.sh``
      - a netlist passed as the SPEF
      - ``WAKE FAIL build/power/dev.v is not a SPEF file``, exit 1
+   * - ``scripts/check_floorplan.py``, frozen outline
+     - the placed database checked against ``DIE_WIDTH=201.0``
+     - ``MISS  frozen outline         die 200.88 x 100.44 um at (0, 0), frozen 201.00 x 100.44 um``
+   * - grid stage, M8 and M9 resistance (``flow/scripts/pdn.tcl``)
+     - the old values set with no Liberty read
+     - ``M8 holds 3.38e-10 ohm/sq, not the 0.34 to 0.36 derived``, exit 1
+   * - ``make handoff-check``, layout
+     - a LEF with ``scan_out[0]`` renamed; a LEF with SIZE 200.904 and one pin rectangle past
+       its GDS shape
+     - the pin without a GDS label, the extra label and the netlist mismatch; the size and the
+       rectangle, exit 1
+   * - ``make handoff-check``, Liberty models
+     - a model with the arcs of ``fmt_servo_gate`` removed; a truncated model
+     - ``no arcs, not documented``; the read and link failure, exit 1
+   * - ``make handoff-check``, port timing
+     - the arc-removed model; the flat design against itself with one value moved by 541 ps
+     - the missing setup and hold rows; the 541 ps difference, exit 1
+   * - ``make handoff-check``, trunk report and headers
+     - a report cut after ``u_buf_port``; views of an earlier build checked against another
+       database
+     - the missing endpoint, latency, spread and insertion; the build mismatch, exit 1
+   * - ``tb/run_probes.sh`` (``make probes``)
+     - RTL copies with the fir or adapt gate held open, the capture gate opening for coefficient
+       accesses, a capture SRAM enable held on, and a coefficient write enable held on
+     - ``fir/adapt clock ran at sclk edge 238 with the controller idle``, ``capture clock ran``,
+       ``SRAM P1: ce 1 we 0 ... no capture write or read due``, ``write enable ... no write due``
+   * - ``make unit-cells``
+     - a unit that is not an instance (``u_equalizer``); an instance left out of the list; a flat
+       report with one cell line removed
+     - ``unit u_equalizer is not an instance of rdc``, ``rdc instance u_zone_counter ... is not in
+       the unit list``, ``rdc lists 34005 of its 34067 cells``, exit 2
+   * - ``flow/scripts/picture.py`` (``make picture``)
+     - two instance names misspelled (``u_sram_p2``, ``u_buf_ctl``)
+     - ``picture: no instance u_capture.u_sram_p2, u_clocking.u_buf_ctl``, exit 1
 
 The idle-power run with the enable tied to 1 was made before a last change to the script's
 verdict code; the changed code was then run end to end on two good development netlists, but
