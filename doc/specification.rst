@@ -569,11 +569,12 @@ its own), but a drop analysis on those databases would have taken M8 and M9 as i
 Sizes and margins
 -----------------
 
-The outline follows from the synthesized area at FIR_TAPS 10 (run P02 in ``runs/``): 4,087 um2
-of standard cells, 5,618 um2 for the eight SRAMs of 16.72 by 42.0 um, and the taps. At 53%
-utilization this needs a core of about 18,700 um2, 195.5 by 95.6 um; with a margin of 2.16 um on
-each side the die is 199.8 by 99.9 um. The coefficient SRAMs take 3 x 33.4 um of the south edge
-plus two 14 um channels, 128 um in all, which leaves the west cluster about 67 um.
+The outline follows from the synthesized area at FIR_TAPS 10: 5,618 um2 for the eight SRAMs of
+16.72 by 42.0 um, the standard cells and the taps at 53% utilization. It was frozen with the RTL
+as a die of 200.88 by 100.44 um around a core of 196.56 by 96.12 um, with a margin of 2.16 um on
+each side (``runs/outline.rst``), and the floorplan now takes that die as given. The coefficient
+SRAMs take 3 x 33.4 um of the south edge plus two 14 um channels, 128 um in all, which leaves the
+west cluster about 68 um.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +605,6 @@ plus two 14 um channels, 128 um in all, which leaves the west cluster about 67 u
      - 10 products of 18 bits
      - none needed: the largest sum, 10 x 2^16, fits 21 bits
    * - north-edge pins (AHB, formatter, clocks, resets, irq)
-     - 195.5 um of edge
+     - about 130 um of edge, east of the capture SRAMs
      - 114 pins on M5
-     - about 1.7 um a pin
+     - 1.152 um a pin, 24 tracks of M5 (pitch 0.048 um)
