@@ -45,7 +45,14 @@ repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGI
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+
+# The incremental pass can leave overflow where legalization packed the repair
+# cells (GRT-0116 in the first build with the coefficient tree's lower
+# target). A full route with the stage's congestion iterations then spreads
+# it again, and stops the flow if any overflow is left.
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::env(FLOW_OUT)/grt_congestion_final.rpt -verbose
 set repair_count [expr {[llength [$block getInsts]] - $repair_start}]
 global_connect
 check_supply_pins
