@@ -83,13 +83,12 @@ in ``runs/``.
      - high
      - One ungated port branch ``u_buf_port`` for every sclk port register; every local tree
        built to one target latency.
-     - trunk report of the routed design (run F02, extracted, SS with OCV): the 84 port
-       registers within 16.4 ps of the mean sclk arrival, register skew 64.1 ps; sign-off
-       ``clocks`` passes its port-register window in every mode and corner. The first full
-       run (F01) recorded ``port_skew_ns`` 0.170 and ``clock_skew_ns`` 0.217, and F02 0.157
-       and 0.201. Sign-off does not say which registers these two span; they are well above
-       the sclk tree's own skew and close to the 200 ps by which the hclk and refclk trees
-       lead the sclk tree under tclk in shift
+     - trunk report of the routed design (run F05, extracted, SS with OCV): the 84 port
+       registers within 14.2 ps of the mean sclk arrival, register skew 73.0 ps; sign-off
+       ``clocks`` passes its port-register window in every mode and corner. Sign-off's
+       ``port_skew_ns`` and ``clock_skew_ns`` were 0.157 and 0.201 in F02, when the hclk and
+       refclk trees led the sclk tree by 136 to 176 ps under tclk, and 0.043 and 0.096 in F03
+       once D17 balanced them
    * - D9
      - The FIR tree reaching back to the west-edge sample registers gives about 345 to 349 ps
        of insertion against 350.
@@ -161,7 +160,7 @@ in ``runs/``.
      - The load copies t0, t1 and t2 beside the slicer at k+5 and the sums are formed at k+6,
        five edges before the first valid group reaches stage 6.
      - every bench run (the loops compare cycle by cycle with the model); sign-off ``slack``
-       (run F03)
+       (runs F03 and F05)
    * - D17
      - In shift and scan capture every register is clocked by tclk through its domain's
        mux, and the hclk and refclk trees reach their registers 136 and 176 ps before the
@@ -170,5 +169,5 @@ in ``runs/``.
      - medium
      - Delay cells on the tclk input of the hclk and refclk muxes, which only scan mode
        selects, match their trees' mean tclk arrival to the sclk tree's.
-     - run C04; sign-off ``slack`` in shift at SS, TT and FF (run F03); shift simulation of
-       the final netlist (``make scan-sim-final``)
+     - run C04; sign-off ``slack`` in shift at SS, TT and FF (runs F03 and F05); shift
+       simulation of the final netlist (``make scan-sim-final``)

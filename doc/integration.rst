@@ -110,24 +110,24 @@ timing with the models sees it directly.
      - run
    * - trunk latency, pin to each endpoint (late)
      - 150 ps
-     - 121.8 ps
-     - F02
+     - 127.2 ps
+     - F05
    * - spread of the endpoint arrivals (late)
      - 20 ps
-     - 5.3 ps
-     - F02
+     - 5.8 ps
+     - F05
    * - insertion, pin to any sink (late)
      - 350 ps
-     - 344.0 ps
-     - F02
+     - 365.4 ps at the SRAM clock pin of ``u_coef_store.u_sram_c0`` (missed)
+     - F05
    * - skew over the registers (midpoints)
      - 80 ps
-     - 64.1 ps
-     - F02
+     - 73.0 ps (80.0 ps over all sinks, SRAMs included)
+     - F05
    * - port registers from the mean register arrival
      - 47.1 ps (5% of the period)
-     - 16.4 ps, over 84 port registers
-     - F02
+     - 14.2 ps, over 84 port registers
+     - F05
 
 The trunk report covers sclk only. The latency of hclk, refclk and tclk inside the block is in
 the Liberty models and the parasitics.
@@ -308,17 +308,17 @@ SoC sixteen chains.
      - value
      - run
    * - scan flops
-     - 3,556
-     - F02
+     - 3,574
+     - F05
    * - chain lengths
-     - four chains of 445 flops (inverted at ``scan_out``) and four of 444
-     - F02
+     - two chains of 446 flops (true at ``scan_out``) and six of 447 (inverted)
+     - F05
    * - lock-up latches
      - 8
-     - F02
+     - F05
    * - shift simulation of the final netlist, all eight chains
-     - passes, 701 tclk cycles at 10 ns
-     - F02
+     - passes, 703 tclk cycles at 10 ns
+     - F05
 
 In shift mode every data port is timed against tclk, counted from the mean tclk arrival at the
 block's registers, with minimum delays of 0 ps. The shift constraints leave ``scan_en`` free, so
@@ -356,17 +356,17 @@ refclk logic switch.
      - power
      - run
    * - workload, load window, whole block
-     - 64.6 mW
-     - F02
+     - 64.3 mW
+     - F05
    * - of which the eight SRAMs (estimate)
      - 47.9 mW
-     - F02
+     - F05
    * - standard cells, load window
-     - 16.699 mW
-     - F02
+     - 16.423 mW
+     - F05
    * - standard cells, idle window
-     - 1.144 mW (6.85% of the load window)
-     - F02
+     - 1.135 mW (6.91% of the load window)
+     - F05
 
 The SRAMs' share at idle was not measured.
 
@@ -385,11 +385,11 @@ every M9 strap.
      - 2.5%
      - 
    * - block, worst rail, fed at every M9 pin
-     - 2.46% (17.2 mV)
-     - F02
+     - 2.459% (17.2 mV)
+     - F05
    * - left of the limit for the SoC's grid up to the M9 pins
      - 0.04 points
-     - F02
+     - F05
 
 The SoC's drop to the M9 pins adds to the block's own, so the requirements share the limit
 between the two levels. The block leaves almost none of it to the SoC's grid, far too little
@@ -398,9 +398,10 @@ for any SoC grid, so the split between the levels must be agreed before the SoC 
 Sign-off state
 --------------
 
-The block is not signed off. Run F02, ``make signoff`` from a clean checkout, ended in SIGNOFF
-FAIL. Sign-off on the same build, with its figures recorded and the open misses listed, ends in
-SIGNOFF OPEN with ``slack`` and ``clocks`` open.
+The block is not signed off. Run F05, ``make signoff`` from a clean checkout of the release's
+flow, met setup and hold in both modes at every corner; with its figures recorded, sign-off on
+that build ends in SIGNOFF OPEN with ``electrical`` open, and the trunk report misses its
+insertion budget.
 
 .. list-table:: Timing at sign-off, extracted parasitics, 5% derates
    :header-rows: 1
@@ -411,70 +412,64 @@ SIGNOFF OPEN with ``slack`` and ``clocks`` open.
      - FF
      - run
    * - setup, functional
-     - -1.1 ps
-     - +191.8 ps
-     - +258.7 ps
-     - F02
+     - +4.3 ps
+     - +211.4 ps
+     - +263.8 ps
+     - F05
    * - hold, functional
-     - +13.7 ps
-     - +12.9 ps
-     - +9.4 ps
-     - F02
+     - +28.6 ps
+     - +15.3 ps
+     - +5.0 ps
+     - F05
    * - setup, shift (worst)
-     - +4,429.9 ps
+     - +4,471.0 ps
      - 
      - 
-     - F02
+     - F05
    * - hold, shift
-     - -7.3 ps
-     - -2.0 ps
-     - -2.0 ps
-     - F02
+     - +18.6 ps
+     - +15.3 ps
+     - +2.9 ps
+     - F05
    * - clock-pin slew (limit 60 ps)
      - 
-     - 66.8 ps on 14 of 3,564 pins
+     - 53.9 ps
      - 
-     - F02
+     - F05
 
-The open items, as the README lists them under "What is closed and what is open":
-
-.. list-table::
+.. list-table:: Open items
    :header-rows: 1
 
    * - item
      - state
      - run
-   * - functional setup at SS
-     - missed by 1.1 ps on 2 endpoints, an SRAM read path into the slicer
-     - F02
-   * - shift hold
-     - missed by 7.3 ps at SS and 2.0 ps at TT and FF on ``scan_in[1]`` and ``scan_in[7]``,
-       whose port buffers drive long wires to the first flop of their chains
-     - F02
-   * - clock-pin slew at TT
-     - 66.8 ps against 60 ps on two leaf nets, the capture SRAMs' write-data registers and
-       part of the port tree
-     - F02
-   * - record check
-     - F02 failed it because the recorded figures did not exist yet, and passes on the same
-       build with them
-     - F02
-   * - mutant survivors
-     - seven, which change only clock gating, SRAM enables, a reset that every set load
-       overwrites, or an SCLK_READY latency that the interface leaves open
-     - F02
-   * - bench sector model
-     - a read-gate dip during a set load that has ended by edge k+4 is not exercised
-     - 
-   * - four-state reset run
-     - 48 of the 594 flops with a reset stay unknown after power-up until a set load or a
-       measurement start sets them, and every output is known
-     - F02
-   * - size
-     - 41,824 placed cells (6,631 of them shift hold buffers) against about 50,000 planned
-     - F02
+   * - input slew of the first tclk delay cells
+     - 364.5 ps at SS against 320 ps on two pins of the tclk net in front of the hclk and refclk
+       scan clock muxes; scan mode only
+     - F05
+   * - sclk insertion
+     - 365.4 ps against 350 ps at an SRAM clock pin of the coefficient tree; the SoC must
+       balance sclk against this figure, not the budget
+     - F05
+   * - Liberty models against the flat design
+     - see below
+     - F05
+   * - static IR drop
+     - 2.459% of the 2.5% limit, almost nothing left for the SoC's grid
+     - F05
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models are written by OpenSTA's model writer from the routed design with its SPEF,
+one corner in each session. Read back against the flat netlist with the same constraints
+(``make handoff-check``), they differ from it in two ways that the writer cannot carry. It sets
+the 5% derates aside, so the models' input setup and hold requirements are optimistic by up to
+38.9 ps and 24.5 ps at SS and 20.3 ps and 14.7 ps at FF. And it gives each output one
+clock-to-output time, from the latest path, so the earliest change at an output comes up to
+35.3 ps (SS) and 17.8 ps (FF) sooner than the model says, which is optimistic for the SoC's hold
+on ``rdc``'s outputs. The SoC should time hold at the block's boundary with the flat netlist and
+its SPEF, which are handed off too, or take these figures as margin on the models.
 
 The SRAMs have a typical-only timing view, which sign-off derates by 10% instead of 5%. Paths
-through the SRAMs, the functional setup miss among them, are therefore estimates, and so are the
-SRAM power and the IR drop. The hand-off views of run F02 were written but not read back by any
-tool.
+through the SRAMs are therefore estimates, and so are the SRAM power and the IR drop.

@@ -194,6 +194,29 @@ deck in a sign-off run.
      - 0 router markers; 0 deck markers beyond a stock block's
      - 37,242 placed cells, 4,882 um2, 56.0%
      - 2.458%
+   * - :doc:`f04_grt_congestion`
+     - commit cfecca5, coefficient tree 10 ps below the common target; ``make signoff`` from a
+       clean clone
+     - global route, stopped (GRT-0116 after repair)
+     - -43.5 ps before repair
+     - not recorded
+     - -10.2 ps func (FF) before repair
+     - congested after the incremental pass
+     - not run
+     - 369 cells added by repair
+     - not run
+   * - :doc:`f05_full_release`
+     - commit 3e99f37, full route after the repair at global route; ``make signoff`` from a clean
+       clone; release 1.0
+     - GDS and full sign-off (OPEN: electrical slew on 2 tclk pins); trunk report missed
+       insertion (365.4 ps)
+     - +4.3 ps (SS), +263.8 ps (FF)
+     - 0
+     - +5.0 ps func (FF), +2.9 ps shift (FF)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 37,519 placed cells, 4,902 um2, 56.1%
+     - 2.459%
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -52,7 +52,7 @@ against the estimate more than the compact trees do, so the pad that matched its
 clock stage pushed its tail past the budget. The fix in the clock stage: a tree is padded toward
 the target mean only as far as its latest sink stays before the latest sink of the target's own
 tree, so a wide tree whose tail is already the latest keeps its lower mean. The full run with it
-is F04.
+is F04 (stopped at global route) and then F05.
 
 .. list-table:: Against F02
    :header-rows: 1
@@ -119,4 +119,4 @@ buffers gave back 4,582 placed cells and 329 um2 of cell area, but hardly any po
 SRAMs' 47.9 mW and their 3 mW each in the drop analysis dominate both figures.
 
 Not run in this pass: the hand-off views and their read-back, and the layout picture, which
-were run on F04.
+were run on F05.
