@@ -111,7 +111,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit «RELCOMMIT», whose flow is that of commit 3e99f37 and whose figures come
+Release 1.0 is commit 2338a83 (tag `v1.0`), whose flow is that of commit 3e99f37 and whose figures come
 from run F05 (`runs/f05_full_release.rst`). It is **not signed off**: sign-off on the F05 build
 ends in SIGNOFF OPEN with the two misses above, so `signoff run --release`, whose bars allow no
 open item, was not run. The hand-off views are those of F05 (`make handoff` on the same build).
