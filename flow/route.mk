@@ -24,15 +24,19 @@ grt: $(FLOW_DIR)/grt.odb
 TCLK_DELAY_CELLS = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L \
   BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 TCLK_TOLERANCE = 6
+# Repeaters on the long tclk run to the hclk and refclk muxes
+TCLK_REPEATER_CELL = BUFx6f_ASAP7_75t_L
+TCLK_REPEATER_DISTANCE = 60
 
 $(FLOW_DIR)/cts_tclk.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(call stamp,$(FLOW_DIR)/cts.odb $(FLOW_SCRIPTS)/tclk_balance.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_SHIFT),\
-	  $(SLOW_LIBS) $(TCLK_DELAY_CELLS) $(TCLK_TOLERANCE))
+	  $(SLOW_LIBS) $(TCLK_DELAY_CELLS) $(TCLK_TOLERANCE) $(TCLK_REPEATER_CELL) $(TCLK_REPEATER_DISTANCE))
 
 $(FLOW_DIR)/cts_tclk.odb: $(FLOW_DIR)/cts_tclk.stamp
 	@echo "$@"; $(FLOW_ENV) TCLK_DELAY_CELLS='$(TCLK_DELAY_CELLS)' TCLK_TOLERANCE=$(TCLK_TOLERANCE) \
+	  TCLK_REPEATER_CELL=$(TCLK_REPEATER_CELL) TCLK_REPEATER_DISTANCE=$(TCLK_REPEATER_DISTANCE) \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/tclk_balance.tcl > $(FLOW_DIR)/cts_tclk.log 2>&1 || { tail -20 $(FLOW_DIR)/cts_tclk.log; exit 1; }
-	@grep -E '^u_mux_|^worst slew' $(FLOW_DIR)/cts_tclk.log
+	@grep -E '^u_mux_|^worst slew|^tclk repeater' $(FLOW_DIR)/cts_tclk.log
 
 # Hold repair in scan shift
 # The margin covers the change from placement to extracted parasitics on the

@@ -78,6 +78,80 @@ proc report_means {title} {
 }
 report_means "tclk arrival by tree, before"
 
+# Repeaters on the tclk run to the hclk and refclk muxes
+# The tclk port buffer drives the sclk mux at the west edge and the hclk and
+# refclk muxes beside the AHB logic, about 180 um from the port. Unbuffered,
+# that far end came out of routing at 364.5 ps of slew at SS against Liberty's
+# 320 ps (run F05). A repeater beside the two muxes takes their branch, and
+# further repeaters split the run back to the port buffer into pieces of at
+# most TCLK_REPEATER_DISTANCE. They are in place before the delay stages, so
+# that the balance counts their delay.
+proc driver_center {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set box [$driver getBBox]
+    } else {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] != 1} {
+            error "[$net getName] has no single driver"
+        }
+        set box [[lindex $bterms 0] getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set repeater_cell $::env(TCLK_REPEATER_CELL)
+set repeater_limit [ord::microns_to_dbu $::env(TCLK_REPEATER_DISTANCE)]
+set mux_pins {}
+set mux_x 0
+set mux_y 0
+foreach mux {u_mux_hclk u_mux_refclk} {
+    set iterm [[$block findInst u_clocking.$mux.u_cell] findITerm B1]
+    lappend mux_pins $iterm
+    lassign [iterm_center $iterm] x y
+    incr mux_x $x
+    incr mux_y $y
+}
+if {[[lindex $mux_pins 0] getNet] ne [[lindex $mux_pins 1] getNet]} {
+    error "the hclk and refclk muxes take tclk from different nets"
+}
+set mux_x [expr {$mux_x / 2}]
+set mux_y [expr {$mux_y / 2}]
+insert_buffer -load_pins [lmap iterm $mux_pins {get_pins [[$iterm getInst] getName]/B1}] \
+    -buffer_cell $repeater_cell -buffer_name tclk_repeater_0 -net_name tclk_repeater_0_net \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+set repeater [[[[lindex $mux_pins 0] getNet] getFirstOutput] getInst]
+set input [$repeater findITerm A]
+lassign [iterm_center $input] x y
+lassign [driver_center [$input getNet]] driver_x driver_y
+set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+set pieces [expr {max(1, int(ceil(double($distance) / $repeater_limit)))}]
+puts [format "tclk repeater run of %.1f um from the port buffer in %d pieces" [ord::dbu_to_microns $distance] $pieces]
+for {set index 1} {$index < $pieces} {incr index} {
+    set share [expr {double($index) / $pieces}]
+    set new_x [expr {round($x + ($driver_x - $x) * $share)}]
+    set new_y [expr {round($y + ($driver_y - $y) * $share)}]
+    insert_buffer -load_pins [get_pins [$repeater getName]/A] -buffer_cell $repeater_cell \
+        -buffer_name tclk_repeater_$index -net_name tclk_repeater_${index}_net \
+        -location [list [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
+    set repeater [[[[$repeater findITerm A] getNet] getFirstOutput] getInst]
+}
+foreach inst [$block getInsts] {
+    if {![string match tclk_repeater_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    lassign [iterm_center $input] x y
+    lassign [driver_center [$input getNet]] driver_x driver_y
+    puts [format "tclk repeater %s (%s) at (%.1f, %.1f), %.1f um from its driver" [$inst getName] \
+        [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+}
+estimate_parasitics -placement
+
 # Delay stages
 # Each stage goes in front of the mux's tclk input and tries every cell, and
 # keeps the one that adds the most without passing the sclk tree's mean by
@@ -136,7 +210,8 @@ foreach mux {u_mux_hclk u_mux_refclk} {
 # Legal places, every other cell held
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match tclk_delay_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match tclk_delay_* [$inst getName]] &&
+        ![string match tclk_repeater_* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -152,17 +227,19 @@ check_supply_pins
 estimate_parasitics -placement
 report_means "tclk arrival by tree, after $added_cells delay cells"
 set worst 0.0
+set worst_input 0.0
 foreach inst [$block getInsts] {
-    if {![string match tclk_delay_* [$inst getName]]} continue
-    set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]
-    set worst [expr {max($worst, $slew)}]
+    if {![string match tclk_delay_* [$inst getName]] && ![string match tclk_repeater_* [$inst getName]]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$inst getName]/Y] slew_max_rise])}]
+    set worst_input [expr {max($worst_input, [get_property [get_pins [$inst getName]/A] slew_max_rise])}]
 }
-puts [format "worst slew at a delay cell output %.1f ps" $worst]
+puts [format "worst slew at a delay cell or repeater output %.1f ps, input %.1f ps (SS, placement parasitics)" \
+    $worst $worst_input]
 
 # Held from here on, once their supply pins are connected, since global
 # connection skips a cell that is marked do-not-touch
 foreach inst [$block getInsts] {
-    if {[string match tclk_delay_* [$inst getName]]} {
+    if {[string match tclk_delay_* [$inst getName]] || [string match tclk_repeater_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
