@@ -239,6 +239,115 @@ dict for {edge iterms} $port_groups {
 foreach net [list $port_net [output_net [find_endpoint u_buf_port]]] {
     set roots [lsearch -all -inline -not -exact $roots [$net getName]]
 }
+
+# Own trees for the widest regions
+# The tree builder gives a wide region a deep tree with long wires between its
+# levels: the coefficient tree, along the SRAM row, had four buffer levels
+# below its gate and came out of routing as the latest tree, 15 to 20 ps
+# behind its placement estimate against the others (run F05). Below each gate
+# in CTS_OWN_TREES the tree is built here in three levels: a root buffer,
+# branch buffers, and leaf buffers for up to
+# CTS_OWN_LEAF_SIZE registers. Registers are split into leaves, and leaves into
+# groups of up to CTS_OWN_BRANCH_SIZE, by repeated halving across the longer
+# side of their bounding box, and halved further while a leaf's registers or a
+# branch's leaves span more than CTS_OWN_LEAF_SPAN or CTS_OWN_BRANCH_SPAN (half
+# perimeter), so that a register far from the rest gets a leaf of its own
+# rather than a long wire. Every buffer sits at the centroid of what it drives.
+proc bisect {items count span} {
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1} {
+        if {$dx + $dy <= $span} {
+            return [list $items]
+        }
+        set count 2
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set first_count [expr {$count / 2}]
+    set split [expr {round(double([llength $sorted]) * $first_count / $count)}]
+    concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $first_count $span] \
+        [bisect [lrange $sorted $split end] [expr {$count - $first_count}] $span]
+}
+
+proc items_centroid {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+    }
+    list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+proc own_tree {name} {
+    set gate [find_endpoint $name]
+    set net [output_net $gate]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            error "own tree below $name: [pin_name $iterm] is not a register clock pin"
+        }
+        lappend items [list {*}[pin_center $iterm] $iterm]
+    }
+    set leaf_count [expr {([llength $items] + $::env(CTS_OWN_LEAF_SIZE) - 1) / $::env(CTS_OWN_LEAF_SIZE)}]
+    set leaf_items {}
+    set clusters [bisect $items $leaf_count [ord::microns_to_dbu $::env(CTS_OWN_LEAF_SPAN)]]
+    foreach cluster $clusters {
+        lappend leaf_items [list {*}[items_centroid $cluster] $cluster]
+    }
+    set branch_count [expr {([llength $clusters] + $::env(CTS_OWN_BRANCH_SIZE) - 1) / $::env(CTS_OWN_BRANCH_SIZE)}]
+    set groups [bisect $leaf_items $branch_count [ord::microns_to_dbu $::env(CTS_OWN_BRANCH_SPAN)]]
+
+    set db [$::block getDataBase]
+    set label [string range $name 2 end]
+    set root [clock_buffer ${label}_root [$db findMaster $::env(TRUNK_HUB_CELL)] $net]
+    set branch_master [$db findMaster $::env(CTS_BUFFER)]
+    set leaf_index 0
+    set branch_index 0
+    foreach group $groups {
+        set branch [clock_buffer ${label}_branch_$branch_index $branch_master [output_net $root]]
+        place_at $branch {*}[items_centroid $group]
+        foreach leaf_item $group {
+            lassign $leaf_item x y cluster
+            set leaf [clock_buffer ${label}_leaf_$leaf_index $branch_master [output_net $branch]]
+            place_at $leaf $x $y
+            foreach item $cluster {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect [output_net $leaf]
+            }
+            incr leaf_index
+        }
+        lappend ::own_branches($name) $branch
+        incr branch_index
+    }
+
+    # The root goes where its farthest branch is nearest: the centre of the
+    # branches' bounding box turned by 45 degrees, as wires run in x and y.
+    set us {}
+    set vs {}
+    foreach branch $::own_branches($name) {
+        lassign [pin_center [$branch findITerm A]] x y
+        lappend us [expr {$x + $y}]
+        lappend vs [expr {$x - $y}]
+    }
+    set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+    set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+    place_at $root [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]
+    puts [format "own tree %-14s %4d registers in %d leaves below %d branches, root at (%.1f, %.1f)" $name \
+        [llength $items] $leaf_index $branch_index [ord::dbu_to_microns [expr {($u + $v) / 2}]] \
+        [ord::dbu_to_microns [expr {($u - $v) / 2}]]]
+    set ::roots [lsearch -all -inline -not -exact $::roots [$net getName]]
+}
+foreach name $::env(CTS_OWN_TREES) {
+    own_tree $name
+}
 detailed_placement
 
 # Local trees
@@ -333,6 +442,7 @@ detailed_placement
 # own mean, since a weak pad also slows the edge into the tree's first buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 set tolerance $::env(CTS_PAD_TOLERANCE)
 set pad_cells $::env(CTS_PAD_CELLS)
 set pad_count 0
@@ -392,18 +502,74 @@ foreach name $sclk_endpoints {
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "target mean %.1f ps" $target]
 
-# A tree's target can sit lower than the common one by a measured amount. The
-# coefficient tree runs along the whole SRAM row, and its routed arrival falls
-# less from the placement estimate than the compact trees' do: in run F03 its
-# mean fell 23 ps against 25 to 42 ps (33 ps on average) for the others, so a
-# pad that matched its mean at this stage made its SRAM clock pins the latest
-# sinks after routing (insertion 350.7 ps).
+# A tree's target can sit lower than the common one by a stated amount
+# (CTS_TARGET_OFFSETS, name and ps). None is set: run F05 set the coefficient
+# tree 10 ps lower from one run's gap between estimate and routing, and its
+# SRAM clock pins were still the latest sinks after routing.
 set offsets $::env(CTS_TARGET_OFFSETS)
+# An own tree is padded branch by branch rather than above its root, so that
+# its far branches, which the root's long wires make late, take no pad and
+# the near ones catch up with them: the tree's skew shrinks and its latest
+# register stays where the wires put it.
 foreach name $sclk_endpoints {
     set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
-    pad_to_target [find_endpoint $name] $name [expr {$target - $offset}]
+    if {$name in $::env(CTS_OWN_TREES)} {
+        foreach branch $::own_branches($name) {
+            pad_to_target $branch [$branch getName] [expr {$target - $offset}]
+        }
+    } else {
+        pad_to_target [find_endpoint $name] $name [expr {$target - $offset}]
+    }
 }
 detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock taps at their trees' mean
+# Fed from the input of the nearest leaf, an SRAM clock pin was the latest sink
+# of the whole design in runs F03 and F05: the SRAM buffer drives a larger pin
+# than a leaf's registers, and the nearest leaf could hang at the far end of a
+# long branch. Each SRAM buffer now tries every net of its tree that drives a
+# buffer and keeps the one whose SRAM clock-pin arrival lies nearest the mean
+# arrival of the tree's registers, once the trees are padded.
+proc tree_buffer_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![string match sram_clock_buf_* [$inst getName]]} {
+            set next [output_net $inst]
+            if {$next ne "NULL" && [llength [leaf_buffers $next]]} {
+                lappend found {*}[tree_buffer_nets $next]
+            }
+        }
+    }
+    return $found
+}
+
+set index 0
+dict for {name driver} $srams {
+    set sram_buffer [$block findInst sram_clock_buf_$index]
+    set input [$sram_buffer findITerm A]
+    set tree_net [output_net $driver]
+    set best_net [$input getNet]
+    set best_gap ""
+    foreach net [tree_buffer_nets $tree_net] {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set gap [expr {abs([arrival $name/clk] - [mean_register_arrival $tree_net])}]
+        if {$best_gap eq "" || $gap < $best_gap} {
+            set best_gap $gap
+            set best_net $net
+        }
+    }
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+    puts [format "sram %s clock tap on %s, %.1f ps from its tree's mean" $name [$best_net getName] \
+        [expr {[arrival $name/clk] - [mean_register_arrival $tree_net]}]]
+    incr index
+}
 
 # Local trees as built
 estimate_parasitics -placement

@@ -38,19 +38,17 @@ estimate_parasitics -global_routing
 report_corners "func mode, propagated clocks, global-route parasitics, before repair"
 
 # Repair on global-route parasitics
-# Cells that repair adds or resizes are legalized and their nets routed again.
+# Cells that repair adds or resizes are legalized, and the design is routed
+# again in full with the stage's congestion iterations, which stops the flow
+# if any overflow is left. The incremental route that F02 to F06 used here
+# once ended congested after legalization packed the repair cells (GRT-0116,
+# run F04) and once stopped on a wrapped edge usage (GRT-0229, usage 65533,
+# the router's underflow in incremental mode) on the build with own trees.
 set repair_start [llength [$block getInsts]]
-global_route -start_incremental
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
-
-# The incremental pass can leave overflow where legalization packed the repair
-# cells (GRT-0116 in the first build with the coefficient tree's lower
-# target). A full route with the stage's congestion iterations then spreads
-# it again, and stops the flow if any overflow is left.
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $::env(FLOW_OUT)/grt_congestion_final.rpt -verbose
 set repair_count [expr {[llength [$block getInsts]] - $repair_start}]
