@@ -410,6 +410,17 @@ The port branch has matched stubs to the west, east and north pin groups, so it 
 fastest nor the slowest tree. The FIR tree covers only the array (about 120 by 50 um), because
 stage 0 sits on the port branch and stage 1 on the loops tree.
 
+The local trees are built in two ways. The compact regions (adaptation, capture, control) get
+the tree builder's clustered tree. The three regions that span the die's width or the SRAM row
+(coefficients, loops, FIR) get a three-level tree built by the clock stage itself: registers are
+halved across the longer side of their bounding box into leaves of at most 16 registers and 40
+um, leaves into branches of at most 8 and 80 um, and the root buffer sits where its farthest
+branch is nearest. The port registers get a two-level tree by edge below one strong buffer. Every
+tree is padded to the latest tree's mean register arrival with buffers of chosen size, the
+three-level trees branch by branch so that their far branches take no pad, and each SRAM's
+clock buffer is fed from the net of its tree that puts the SRAM's clock pin nearest the tree's
+mean.
+
 .. list-table::
    :header-rows: 1
 

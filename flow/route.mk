@@ -93,14 +93,15 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	@grep -E 'Number of violations|Total wire length = |ANT-000[12]' $(FLOW_DIR)/route.log | tail -4
 
 # Timing repair on the routed design in func, on its extracted parasitics
-# Each repair stage routes every net again from the guides, and that reroute
-# moves slack by up to about 15 ps either way: in run F06 func setup went from
-# +5.3 ps repaired to -10.3 ps rerouted, and the shift stage's reroute left a
-# func hold miss of -8.9 ps at FF on a path that had 5 ps after its repair
-# (F02 moved -12.8 ps repaired to -1.1 ps). Setup keeps 20 ps in hand and hold
-# 15 ps, so that the last reroute ends at or above zero.
-ECO_SETUP_MARGIN = 20
-ECO_HOLD_MARGIN = 15
+# The repair's detailed route touches only the changed nets (eco.tcl), but the
+# repaired paths themselves come out of routing slower than the repair
+# estimated them: on F06's routed design +10.5 ps repaired became -8.9 ps
+# routed and extracted (F06 itself, routing every net again: +5.3 ps to
+# -10.3 ps). Setup keeps 25 ps in hand. Hold keeps 5 ps: margins of 20 and
+# 15 ps on F06's routed design took 1,039 hold buffers, and setup at SS fell
+# from +20.4 ps repaired to -55.3 ps routed.
+ECO_SETUP_MARGIN = 25
+ECO_HOLD_MARGIN = 5
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
   GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

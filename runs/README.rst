@@ -217,6 +217,28 @@ deck in a sign-off run.
      - 0 router markers; 0 deck markers beyond a stock block's
      - 37,519 placed cells, 4,902 um2, 56.1%
      - 2.459%
+   * - :doc:`f06_tclk_repeaters`
+     - commit e60c9fb, tclk repeaters in the balance step; ``make signoff`` from a clean clone
+     - GDS and full sign-off (FAIL: func setup at SS and hold at FF, each left by a repair
+       stage's reroute); slew on the tclk run met; trunk report met (insertion 344.8 ps)
+     - -4.5 ps (SS), +274.2 ps (FF)
+     - -10.3 ps
+     - -8.9 ps func and shift (FF)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 37,258 placed cells, 4,883 um2, 56.0%
+     - 2.459%
+   * - :doc:`c06_own_trees`
+     - F05's trunk database with own trees for the coefficient, loops and FIR regions (four
+       variants); one variant routed without the routed repair
+     - clock stage; detailed routing for one variant
+     - -17.3 ps (routed, before repair)
+     - -154.9 ps
+     - +22.8 ps (SS)
+     - 0 after the full route
+     - not run
+     - not recorded
+     - not run
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -47,6 +47,10 @@ against Liberty's 320 ps. In F03, without the mark, the same net was repaired an
 net only carries tclk in scan mode. The fix is to buffer that net in the balance step itself, or
 to mark the cells only after the last repair; neither has been run.
 
+Correction (run F06): the mark was not the cause. F03's routed database has the same net,
+unbuffered, with the same three loads; it met the limit there by chance of routing. Run F06
+splits the run with repeaters in the balance step.
+
 The same net explains the shift hold misses after the func repair: at FF the hclk tree's tclk
 arrival came out 46 ps later than in F03 (the mux's tclk input at 248.6 ps against 202.2 ps),
 so sclk registers feeding hclk synchronizers missed hold by up to 38.9 ps until the shift repair

@@ -72,12 +72,19 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Cells new, resized or moved
+# Cells new, resized or moved, and their nets
 set changed 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
         incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
     }
 }
 puts "eco: $changed cells new, resized or moved"
@@ -85,25 +92,34 @@ if {$changed == 0} {
     write_db $::env(ECO_OUT).odb
     exit
 }
-
-# Detailed route again from the guides
-# Rerouting only the changed nets stopped on pins of untouched nets without an
-# access point (DRT-1231), so every signal and clock net loses its wires and
-# the router starts again from the updated guides.
 global_route -end_incremental
 global_connect
 check_supply_pins
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: $rerouted nets routed again"
 
+# Detailed route of what changed
+# Only the nets of new, resized or moved cells lose their wires; the rest keep
+# the routing that was extracted and timed. Routing every net again from the
+# guides, as F02 to F06 did, moved the worst setup slack by up to 15.6 ps and
+# a repaired hold slack by 13.9 ps (run F06), more than the repair's margins.
+# If the router stops on a pin without an access point (DRT-1231, seen once on
+# an untouched net), every net loses its wires and is routed again.
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+puts "eco: [destroy_wires [dict values $changed_nets]] changed nets routed again"
+if {[catch {detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]} {
+    puts "eco: detailed route of the changed nets stopped ($message); every net is routed again"
+    set nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
+    puts "eco: [destroy_wires $nets] nets routed again"
+    detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+}
 write_db $::env(ECO_OUT).odb
