@@ -93,19 +93,20 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	@grep -E 'Number of violations|Total wire length = |ANT-000[12]' $(FLOW_DIR)/route.log | tail -4
 
 # Timing repair on the routed design in func, on its extracted parasitics
-# The repair's detailed route touches only the changed nets (eco.tcl), but the
-# repaired paths themselves come out of routing slower than the repair
-# estimated them: on F06's routed design +10.5 ps repaired became -8.9 ps
-# routed and extracted (F06 itself, routing every net again: +5.3 ps to
-# -10.3 ps). Setup keeps 25 ps in hand. Hold keeps 5 ps: margins of 20 and
-# 15 ps on F06's routed design took 1,039 hold buffers, and setup at SS fell
-# from +20.4 ps repaired to -55.3 ps routed.
-ECO_SETUP_MARGIN = 25
+# The repair's detailed route touches only the changed nets, and the repair
+# estimates those nets at twice the platform's signal wire resistance, which
+# matched extraction on F07's routed design (eco.tcl). Before that, repaired
+# paths came out of routing slower than repaired: +5.3 ps to -10.3 ps (F06),
+# +10.5 ps to -8.9 ps (F06's design, changed nets rerouted), +25.2 ps to
+# -16.8 ps (F07). Setup keeps 10 ps in hand and hold 5 ps; margins of 20 and
+# 15 ps on F06's routed design took 1,039 hold buffers.
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 5
+ECO_WIRE_R_SCALE = 2
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
   GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER)
+  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_WIRE_R_SCALE=$(ECO_WIRE_R_SCALE)
 
 .PHONY: eco
 eco: $(FLOW_DIR)/eco.odb
@@ -122,7 +123,7 @@ define eco_stage
 $$(FLOW_DIR)/$(2).stamp: $$(FLOW_DIR)/$(1).odb FORCE
 	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
 	  $$(FLOW_SCRIPTS)/report_final.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
-	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(REPAIR_MARGIN) \
+	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(ECO_WIRE_R_SCALE) $$(REPAIR_MARGIN) \
 	  $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
 
 $$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef

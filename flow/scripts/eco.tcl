@@ -6,6 +6,15 @@ read_db $::env(ECO_IN).odb
 read_spef -corner slow $::env(ECO_IN).spef
 read_spef -corner fast $::env(ECO_IN).spef
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Nets that the repair changes lose their extracted parasitics and are
+# estimated; the rest keep them. On F07's routed design the platform's signal
+# wire resistance (32.3 ohm/um, 0.173 fF/um) estimated the worst FIR paths 40
+# to 50 ps faster than extracted, and paths repaired to +25.2 ps came out of
+# routing at -16.8 ps. At ECO_WIRE_R_SCALE times that resistance the estimate
+# met extraction on those paths (worst -27.1 ps estimated, -26.5 ps extracted),
+# so the repair estimates changed nets with it.
+set_wire_rc -signal -resistance [expr {3.23151e-2 * $::env(ECO_WIRE_R_SCALE)}] -capacitance 1.73323e-1
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 set ::rdc_repair_constraints 1
