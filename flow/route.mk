@@ -143,9 +143,40 @@ endef
 $(eval $(call eco_stage,route,eco,func))
 $(eval $(call eco_stage,eco,eco_shift,shift))
 
+# Last hold misses, on extracted parasitics, in front of their register pins
+ECO_HOLD_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+$(FLOW_DIR)/eco_hold_shift.stamp: $(FLOW_DIR)/eco_shift.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/eco_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+	  $(FLOW_SCRIPTS)/report_final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),\
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION))
+
+$(FLOW_DIR)/eco_hold.stamp: $(FLOW_DIR)/eco_hold_shift.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/eco_hold_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+	  $(FLOW_SCRIPTS)/report_final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),\
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION))
+
+define eco_hold_stage
+$$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef
+	@echo "$$@"; $$(ECO_ENV) ECO_IN=$$(FLOW_DIR)/$(1) ECO_OUT=$$(FLOW_DIR)/$(2) ECO_MODE=$(3) \
+	  ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' $$(OPENROAD) $$(FLOW_SCRIPTS)/eco_hold.tcl > $$(FLOW_DIR)/$(2).log 2>&1 || \
+	  { tail -20 $$(FLOW_DIR)/$(2).log; exit 1; }
+	@grep -E '^eco_hold:|Number of violations' $$(FLOW_DIR)/$(2).log | tail -6
+	@$$(ROUTE_ENV) ECO_IN=$$(FLOW_DIR)/$(2) $$(OPENROAD) $$(FLOW_SCRIPTS)/eco_extract.tcl \
+	  > $$(FLOW_DIR)/$(2)_extract.log 2>&1 || { tail -20 $$(FLOW_DIR)/$(2)_extract.log; rm -f $$@; exit 1; }
+	@set -o pipefail; for view in $$(ECO_VIEWS); do \
+	  $$(FLOW_ENV) REPORT_STAGE=$(2) REPORT_MODE=$$$${view%_*} REPORT_CORNER=$$$${view#*_} $$(OPENROAD) \
+	    $$(FLOW_SCRIPTS)/report_final.tcl > $$(FLOW_DIR)/$(2)_$$$$view.rpt 2>&1 || { tail -20 $$(FLOW_DIR)/$(2)_$$$$view.rpt; rm -f $$@; exit 1; }; \
+	  printf '%-14s %s\n' $$$$view "$$$$(grep -E '^(setup|hold) WNS' $$(FLOW_DIR)/$(2)_$$$$view.rpt | tr '\n' ' ')"; \
+	done | tee $$(FLOW_DIR)/$(2)_timing.txt
+
+$$(FLOW_DIR)/$(2).spef: $$(FLOW_DIR)/$(2).odb
+endef
+$(eval $(call eco_hold_stage,eco_shift,eco_hold_shift,shift))
+$(eval $(call eco_hold_stage,eco_hold_shift,eco_hold,func))
+
 # Fill
-$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco_shift.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/eco_shift.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
+$(FLOW_DIR)/fill.stamp: $(FLOW_DIR)/eco_hold.odb FORCE
+	@$(call stamp,$(FLOW_DIR)/eco_hold.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
 
 $(FLOW_DIR)/fill.odb: $(FLOW_DIR)/fill.stamp
 	@echo "$@"; $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/fill.tcl > $(FLOW_DIR)/fill.log 2>&1 || \
