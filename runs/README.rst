@@ -239,6 +239,18 @@ deck in a sign-off run.
      - not run
      - not recorded
      - not run
+   * - :doc:`f07_full_closure`
+     - commits 245531c to b4e7964: own trees, calibrated routed repair, last hold misses;
+       ``make signoff`` in one clone, rebuilding the stages each commit changed
+     - GDS and full sign-off (OPEN: static drop on VSS 2.541%); trunk report met (insertion
+       330.7 ps)
+     - +10.7 ps (SS), +269.6 ps (FF)
+     - 0
+     - +5.1 ps func and shift (FF)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 36,942 placed cells, 4,860 um2, 55.9%
+     - 2.541% (VSS), 2.452% (VDD)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and
