@@ -5,7 +5,9 @@ F07: own trees, calibrated routed repair, last hold misses
 tclk repeaters of F06), carried on in the same clone as the routed repair changed: the clone was
 stopped when each repair stage showed what the next commit fixes, moved to that commit, and
 ``make signoff`` again rebuilt only the stages whose inputs had changed (every stage keeps a
-content stamp of its inputs, and a stage at a fixed thread count repeats exactly):
+content stamp of its inputs, and a stage at a fixed thread count repeats exactly). A clone of
+adb0ae7 started before it was stopped in placement when F06 showed how far the routed repair's
+result moved.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +20,7 @@ content stamp of its inputs, and a stage at a fixed thread count repeats exactly
      - synthesis to detailed route, stopped as the repair started
    * - 15213d4
      - repair reroutes only changed nets; margins 25 / 5 ps
-     - ``eco``, ``eco_shift``, stopped after ``eco``'s timing
+     - ``eco``; stopped in ``eco_shift`` once ``eco``'s timing was read
    * - 3e9e347
      - repair estimates changed nets at twice the platform's wire resistance; margins 10 / 5 ps
      - ``eco`` to sign-off
@@ -105,6 +107,10 @@ shift simulation of all eight chains, idle power 6.90% of load, wake 2.035 cycle
    skew over all sinks, SRAMs included (midpoint)       56.9 ps   limit   80.0 ps   pass
    port registers from the mean arrival                 16.2 ps   limit   47.1 ps   pass
    latest sink u_coef_store.sram_out[3][16]$_DFFE_PP_/CLK
+
+A clean run of b4e7964 from the start, begun when this build reached its last commit, wrote
+``cts.odb``, ``route.odb``, ``eco.odb`` and ``eco_shift.odb`` identical byte for byte (SHA-256)
+to this build's; it had not finished when this record was written.
 
 Other figures: 36,942 placed cells, 4,860 um2 of cells, 55.9% utilization, 64.3 mW, clock-pin
 slew 30.6 ps at TT, 0 router markers, no deck marker beyond a stock block's in the windows drawn.
