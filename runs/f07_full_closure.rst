@@ -109,8 +109,10 @@ shift simulation of all eight chains, idle power 6.90% of load, wake 2.035 cycle
    latest sink u_coef_store.sram_out[3][16]$_DFFE_PP_/CLK
 
 A clean run of b4e7964 from the start, begun when this build reached its last commit, wrote
-``cts.odb``, ``route.odb``, ``eco.odb`` and ``eco_shift.odb`` identical byte for byte (SHA-256)
-to this build's; it had not finished when this record was written.
+every stage's database identical byte for byte (SHA-256) to this build's, from ``cts.odb``
+through ``eco``, ``eco_shift``, ``eco_hold_shift``, ``eco_hold`` and ``fill`` to ``final.odb``.
+Its ``final.spef`` differs only in the ``*DATE`` line; the GDS files were compared by hash only,
+and differ. Its sign-off had not run when this record was written.
 
 Other figures: 36,942 placed cells, 4,860 um2 of cells, 55.9% utilization, 64.3 mW, clock-pin
 slew 30.6 ps at TT, 0 router markers, no deck marker beyond a stock block's in the windows drawn.
