@@ -415,7 +415,9 @@ the tree builder's clustered tree. The three regions that span the die's width o
 (coefficients, loops, FIR) get a three-level tree built by the clock stage itself: registers are
 halved across the longer side of their bounding box into leaves of at most 16 registers and 40
 um, leaves into branches of at most 8 and 80 um, and the root buffer sits where its farthest
-branch is nearest. The port registers get a two-level tree by edge below one strong buffer. Every
+branch is nearest, but at least 10 um from every SRAM: a root buffer drives all its branches at
+the full clock rate, and the SRAM row and its channels already carry most of the static drop that
+the power grid allows. The port registers get a two-level tree by edge below one strong buffer. Every
 tree is padded to the latest tree's mean register arrival with buffers of chosen size, the
 three-level trees branch by branch so that their far branches take no pad, and each SRAM's
 clock buffer is fed from the net of its tree that puts the SRAM's clock pin nearest the tree's

@@ -284,6 +284,58 @@ proc items_centroid {items} {
     list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
 }
 
+# A root buffer drives every branch of its tree at the full clock rate, and
+# the SRAMs already hold the row's supply near its limit: in run F07 the
+# coefficient root, legalized into the 16 um channel between two SRAMs, was
+# sign-off's worst static-drop spot (VSS 2.54% against 2.5%, the channel
+# about 1.9% without it), while 10 um above the row the drop was 1.0 to 1.3%.
+# A point within CTS_OWN_ROOT_KEEPOUT of a macro goes to the nearest point on
+# the edge of a keep-out box that lies in the core and in no other keep-out;
+# keep-outs of neighbouring macros overlap across channels narrower than
+# twice the keep-out, so a channel is no way out.
+proc outside_macros {x y} {
+    set keepout [ord::microns_to_dbu $::env(CTS_OWN_ROOT_KEEPOUT)]
+    set core [$::block getCoreArea]
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+            [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    }
+    set inside {{x y boxes} {
+        foreach box $boxes {
+            lassign $box lx ly ux uy
+            if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+                return 1
+            }
+        }
+        return 0
+    }}
+    if {![apply $inside $x $y $boxes]} {
+        return [list $x $y]
+    }
+    set best {}
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        set cx [expr {min(max($x, $lx), $ux)}]
+        set cy [expr {min(max($y, $ly), $uy)}]
+        foreach point [list [list $lx $cy] [list $ux $cy] [list $cx $ly] [list $cx $uy]] {
+            lassign $point px py
+            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} continue
+            if {[apply $inside $px $py $boxes]} continue
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $px $py]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "no point outside the macros' keep-out near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    lrange $best 1 2
+}
+
 proc own_tree {name} {
     set gate [find_endpoint $name]
     set net [output_net $gate]
@@ -339,10 +391,14 @@ proc own_tree {name} {
     }
     set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
     set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
-    place_at $root [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]
-    puts [format "own tree %-14s %4d registers in %d leaves below %d branches, root at (%.1f, %.1f)" $name \
-        [llength $items] $leaf_index $branch_index [ord::dbu_to_microns [expr {($u + $v) / 2}]] \
-        [ord::dbu_to_microns [expr {($u - $v) / 2}]]]
+    set x [expr {($u + $v) / 2}]
+    set y [expr {($u - $v) / 2}]
+    lassign [outside_macros $x $y] root_x root_y
+    place_at $root $root_x $root_y
+    puts [format "own tree %-14s %4d registers in %d leaves below %d branches, root at (%.1f, %.1f)%s" $name \
+        [llength $items] $leaf_index $branch_index [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] \
+        [expr {$root_x == $x && $root_y == $y ? "" : [format ", moved from (%.1f, %.1f) out of the macros' keep-out" \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]}]]
     set ::roots [lsearch -all -inline -not -exact $::roots [$net getName]]
 }
 foreach name $::env(CTS_OWN_TREES) {
