@@ -407,8 +407,12 @@ timing loop, so like their variable-frequency clock it is signed off at its top 
      - within 47 ps (5% of the period) of the mean sclk arrival
 
 The port branch has matched stubs to the west, east and north pin groups, so it is neither the
-fastest nor the slowest tree. The FIR tree covers only the array (about 120 by 50 um), because
-stage 0 sits on the port branch and stage 1 on the loops tree.
+fastest nor the slowest tree. Stage 0 sits on the port branch and stage 1 on the loops tree, so
+the FIR tree clocks the array from stage 2 on and its output registers. In run F07 it had 687
+registers: 553 of the array between x = 40 and 110 um, 58 delay-line and row registers west of
+that, the stage 5 output registers at x = 110 to 170 um, and the stage 6 transport registers at
+the east edge, so that its sinks span about 171 by 62 um (x = 19 to 190, y = 36 to 98); that span
+is why it has a three-level tree of its own.
 
 The local trees are built in two ways. The compact regions (adaptation, capture, control) get
 the tree builder's clustered tree. The three regions that span the die's width or the SRAM row
