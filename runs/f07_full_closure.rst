@@ -111,8 +111,10 @@ shift simulation of all eight chains, idle power 6.90% of load, wake 2.035 cycle
 A clean run of b4e7964 from the start, begun when this build reached its last commit, wrote
 every stage's database identical byte for byte (SHA-256) to this build's, from ``cts.odb``
 through ``eco``, ``eco_shift``, ``eco_hold_shift``, ``eco_hold`` and ``fill`` to ``final.odb``.
-Its ``final.spef`` differs only in the ``*DATE`` line; the GDS files were compared by hash only,
-and differ. Its sign-off had not run when this record was written.
+Its ``final.spef`` differs only in the ``*DATE`` line. The two GDS files have the same size and
+the same 6,855,495 records; compared record by record, they differ in 130 records, all of them
+the time stamps of the library header (BGNLIB, 1) and of the structures (BGNSTR, 129). Its
+sign-off had not run when this record was written.
 
 Other figures: 36,942 placed cells, 4,860 um2 of cells, 55.9% utilization, 64.3 mW, clock-pin
 slew 30.6 ps at TT, 0 router markers, no deck marker beyond a stock block's in the windows drawn.

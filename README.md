@@ -26,8 +26,9 @@ changed, to commits 15213d4, 3e9e347 and b4e7964, rebuilding at each step only t
 inputs had changed; every stage keeps a content stamp of its inputs and repeats exactly at its
 fixed thread count, so the build is the one that a clean checkout of b4e7964 makes. A clean run
 of b4e7964 from the start wrote every stage's database identical byte for byte to F07's, up to
-`final.odb`, which sign-off reads; its SPEF differs only in the date line, its GDS was compared by
-hash only (they differ), and its own sign-off had not run when this was written. Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty.
+`final.odb`, which sign-off reads; its SPEF differs only in the date line, its GDS only in the
+time stamps of the library and structure records, and its own sign-off had not run when this was
+written. Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty.
 SRAM timing and power rest on the kit's typical-only SRAM view, so paths through the SRAMs, the
 power figure and the IR drop are estimates.
 
