@@ -104,9 +104,16 @@ ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 5
 ECO_WIRE_R_SCALE = 2
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# The repair's detailed route also takes the nets of the cells within
+# ECO_ROUTE_HALO um of a changed cell, and widens that ECO_ROUTE_WIDEN times if
+# a pin is still left without access (eco_route.tcl).
+ECO_ROUTE_HALO = 1.0
+ECO_ROUTE_WIDEN = 3
+ECO_ROUTE_SETTINGS = $(ECO_ROUTE_HALO) $(ECO_ROUTE_WIDEN)
 ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) \
   GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_WIRE_R_SCALE=$(ECO_WIRE_R_SCALE)
+  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_WIRE_R_SCALE=$(ECO_WIRE_R_SCALE) ECO_ROUTE_HALO=$(ECO_ROUTE_HALO) \
+  ECO_ROUTE_WIDEN=$(ECO_ROUTE_WIDEN)
 
 .PHONY: eco
 eco: $(FLOW_DIR)/eco.odb
@@ -121,10 +128,10 @@ ECO_VIEWS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 
 define eco_stage
 $$(FLOW_DIR)/$(2).stamp: $$(FLOW_DIR)/$(1).odb FORCE
-	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
+	@$$(call stamp,$$(FLOW_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco.tcl $$(FLOW_SCRIPTS)/eco_route.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
 	  $$(FLOW_SCRIPTS)/report_final.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
 	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(TYPICAL_LIBS) $(3) $$(ECO_SETUP_MARGIN) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_BUFFER) $$(ECO_WIRE_R_SCALE) $$(REPAIR_MARGIN) \
-	  $$(GRT_SETTINGS) $$(DRT_END_ITERATION))
+	  $$(GRT_SETTINGS) $$(DRT_END_ITERATION) $$(ECO_ROUTE_SETTINGS))
 
 $$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef
 	@echo "$$@"; $$(ECO_ENV) ECO_IN=$$(FLOW_DIR)/$(1) ECO_OUT=$$(FLOW_DIR)/$(2) ECO_MODE=$(3) \
@@ -146,14 +153,14 @@ $(eval $(call eco_stage,eco,eco_shift,shift))
 # Last hold misses, on extracted parasitics, in front of their register pins
 ECO_HOLD_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 $(FLOW_DIR)/eco_hold_shift.stamp: $(FLOW_DIR)/eco_shift.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/eco_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+	@$(call stamp,$(FLOW_DIR)/eco_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
 	  $(FLOW_SCRIPTS)/report_final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),\
-	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION))
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION) $(ECO_ROUTE_SETTINGS))
 
 $(FLOW_DIR)/eco_hold.stamp: $(FLOW_DIR)/eco_hold_shift.odb FORCE
-	@$(call stamp,$(FLOW_DIR)/eco_hold_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
+	@$(call stamp,$(FLOW_DIR)/eco_hold_shift.odb $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_extract.tcl \
 	  $(FLOW_SCRIPTS)/report_final.tcl $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC) $(SDC_SHIFT),\
-	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION))
+	  $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CELLS) $(GRT_SETTINGS) $(DRT_END_ITERATION) $(ECO_ROUTE_SETTINGS))
 
 define eco_hold_stage
 $$(FLOW_DIR)/$(2).odb: $$(FLOW_DIR)/$(2).stamp $$(FLOW_DIR)/$(1).spef

@@ -82,12 +82,12 @@ foreach inst $held {
 check_placement -verbose
 
 # Cells new, resized or moved, and their nets
-set changed 0
+set changed {}
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
+        lappend changed $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -96,8 +96,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $changed cells new, resized or moved"
-if {$changed == 0} {
+puts "eco: [llength $changed] cells new, resized or moved"
+if {[llength $changed] == 0} {
     write_db $::env(ECO_OUT).odb
     exit
 }
@@ -106,29 +106,13 @@ global_connect
 check_supply_pins
 
 # Detailed route of what changed
-# Only the nets of new, resized or moved cells lose their wires; the rest keep
-# the routing that was extracted and timed. Routing every net again from the
-# guides, as F02 to F06 did, moved the worst setup slack by up to 15.6 ps and
-# a repaired hold slack by 13.9 ps (run F06), more than the repair's margins.
-# If the router stops on a pin without an access point (DRT-1231, seen once on
-# an untouched net), every net loses its wires and is routed again.
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
+# Only the nets of new, resized or moved cells and of the cells beside them
+# lose their wires (eco_route.tcl); the rest keep the routing that was
+# extracted and timed. Routing every net again from the guides, as F02 to F06
+# did, moved the worst setup slack by up to 15.6 ps and a repaired hold slack
+# by 13.9 ps (run F06), more than the repair's margins.
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
-puts "eco: [destroy_wires [dict values $changed_nets]] changed nets routed again"
-if {[catch {detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]} {
-    puts "eco: detailed route of the changed nets stopped ($message); every net is routed again"
-    set nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
-    puts "eco: [destroy_wires $nets] nets routed again"
-    detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-}
+puts "eco: [eco_destroy_wires [dict values $changed_nets]] changed nets routed again"
+eco_route $block $changed $::env(ECO_OUT)_drc.rpt eco
 write_db $::env(ECO_OUT).odb

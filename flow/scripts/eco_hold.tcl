@@ -109,8 +109,11 @@ global_route -end_incremental
 global_connect
 check_supply_pins
 
-# Nets of the new cells, routed; the rest keep their wires.
+# Nets of the new cells and of the cells beside them, routed; the rest keep
+# their wires (eco_route.tcl).
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $::env(ECO_OUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+set changed [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+eco_route $block $changed $::env(ECO_OUT)_drc.rpt eco_hold
 puts "eco_hold: $index delay cells, $left of them short of the margin at the largest cell"
 write_db $::env(ECO_OUT).odb
