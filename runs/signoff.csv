@@ -4,16 +4,16 @@ rdc,bench_idle_start_ns,416.472
 rdc,bench_load_end_ns,8704.5
 rdc,bench_load_start_ns,1933.65
 rdc,bench_samples_per_cycle,4
-rdc,cell_area_um2,4859.78
+rdc,cell_area_um2,4869.38
 rdc,core_area_um2,18893.3
 rdc,die_area_um2,20176.4
 rdc,excepted_endpoints,310
 rdc,exceptions,16
-rdc,hold_slack_ns,0.005089
+rdc,hold_slack_ns,0.005576
 rdc,max_delays_ns,24.9412
 rdc,period_ns,0.94118
-rdc,power_mw,64.2876
-rdc,setup_slack_ns,0.010737
+rdc,power_mw,64.3043
+rdc,setup_slack_ns,0.008632
 rdc,synth_cells,34059
 rdc,timed_endpoints,19269
-rdc,wire_length_um,264994
+rdc,wire_length_um,265217
