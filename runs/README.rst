@@ -251,6 +251,17 @@ deck in a sign-off run.
      - 0 router markers; 0 deck markers beyond a stock block's
      - 36,942 placed cells, 4,860 um2, 55.9%
      - 2.541% (VSS), 2.452% (VDD)
+   * - :doc:`f08_full_signoff`
+     - commits 041933d and ac4f447: own-tree roots 10 um from every macro, routed repair that
+       reroutes the nets beside its cells; one clone moved at ``eco``, and a clean clone of ac4f447
+     - GDS and full sign-off, SIGNOFF PASS; trunk report met (insertion 342.8 ps)
+     - +8.6 ps (SS), +267.6 ps (FF)
+     - 0
+     - +5.6 ps shift, +5.9 ps func (FF)
+     - 0
+     - 0 router markers; 0 deck markers beyond a stock block's
+     - 37,078 placed cells, 4,869 um2, 55.9%
+     - 2.451% (VDD), 2.247% (VSS)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -103,6 +103,12 @@ Later checks
    * - ``flow/scripts/picture.py`` (``make picture``)
      - two instance names misspelled (``u_sram_p2``, ``u_buf_ctl``)
      - ``picture: no instance u_capture.u_sram_p2, u_clocking.u_buf_ctl``, exit 1
+   * - ``flow/scripts/eco_route.tcl`` (the routed repair's route)
+     - on F08's routed database, with ``detailed_route`` replaced by a stand-in that writes a
+       marker file with one short, then by one that stops with DRT-1231 each time (an empty
+       marker file passed)
+     - ``test: 1 router markers left``; ``detailed route stopped (DRT-1231)``, the halo widened
+       to 3.0 um, then ``detailed route stopped twice``, a Tcl error each time
 
 The idle-power run with the enable tied to 1 was made before a last change to the script's
 verdict code; the changed code was then run end to end on two good development netlists, but
