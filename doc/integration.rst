@@ -110,24 +110,24 @@ timing with the models sees it directly.
      - run
    * - trunk latency, pin to each endpoint (late)
      - 150 ps
-     - 127.2 ps
-     - F05
+     - 125.5 ps
+     - F08
    * - spread of the endpoint arrivals (late)
      - 20 ps
      - 5.8 ps
-     - F05
+     - F08
    * - insertion, pin to any sink (late)
      - 350 ps
-     - 365.4 ps at the SRAM clock pin of ``u_coef_store.u_sram_c0`` (missed)
-     - F05
+     - 342.8 ps at ``u_coef_store.sram_out[0][28]``, a register of the coefficient tree
+     - F08
    * - skew over the registers (midpoints)
      - 80 ps
-     - 73.0 ps (80.0 ps over all sinks, SRAMs included)
-     - F05
+     - 71.5 ps (71.5 ps over all sinks, SRAMs included)
+     - F08
    * - port registers from the mean register arrival
      - 47.1 ps (5% of the period)
-     - 14.2 ps, over 84 port registers
-     - F05
+     - 12.2 ps, over 84 port registers
+     - F08
 
 The trunk report covers sclk only. The latency of hclk, refclk and tclk inside the block is in
 the Liberty models and the parasitics.
@@ -309,16 +309,16 @@ SoC sixteen chains.
      - run
    * - scan flops
      - 3,574
-     - F05
+     - F08
    * - chain lengths
      - two chains of 446 flops (true at ``scan_out``) and six of 447 (inverted)
-     - F05
+     - F08
    * - lock-up latches
      - 8
-     - F05
+     - F08
    * - shift simulation of the final netlist, all eight chains
      - passes, 703 tclk cycles at 10 ns
-     - F05
+     - F08
 
 In shift mode every data port is timed against tclk, counted from the mean tclk arrival at the
 block's registers, with minimum delays of 0 ps. The shift constraints leave ``scan_en`` free, so
@@ -357,16 +357,16 @@ refclk logic switch.
      - run
    * - workload, load window, whole block
      - 64.3 mW
-     - F05
+     - F08
    * - of which the eight SRAMs (estimate)
      - 47.9 mW
-     - F05
+     - F08
    * - standard cells, load window
-     - 16.423 mW
-     - F05
+     - 16.408 mW
+     - F08
    * - standard cells, idle window
-     - 1.135 mW (6.91% of the load window)
-     - F05
+     - 1.135 mW (6.92% of the load window)
+     - F08
 
 The SRAMs' share at idle was not measured.
 
@@ -385,11 +385,11 @@ every M9 strap.
      - 2.5%
      - 
    * - block, worst rail, fed at every M9 pin
-     - 2.459% (17.2 mV)
-     - F05
+     - 2.451% (17.2 mV), VDD at ``u_sram_c2``; VSS 2.247%
+     - F08
    * - left of the limit for the SoC's grid up to the M9 pins
-     - 0.04 points
-     - F05
+     - 0.05 points
+     - F08
 
 The SoC's drop to the M9 pins adds to the block's own, so the requirements share the limit
 between the two levels. The block leaves almost none of it to the SoC's grid, far too little
@@ -398,10 +398,10 @@ for any SoC grid, so the split between the levels must be agreed before the SoC 
 Sign-off state
 --------------
 
-The block is not signed off. Run F05, ``make signoff`` from a clean checkout of the release's
-flow, met setup and hold in both modes at every corner; with its figures recorded, sign-off on
-that build ends in SIGNOFF OPEN with ``electrical`` open, and the trunk report misses its
-insertion budget.
+The block is signed off. Run F08, ``make signoff`` from a clean checkout of the release's flow,
+meets setup and hold in both modes at every corner, and with its figures recorded, sign-off on
+that build ends in SIGNOFF PASS at ``rdc`` (28 checks); ``signoff run --release`` on the same
+build passes too (SIGNOFF PASS, 28 checks).
 
 .. list-table:: Timing at sign-off, extracted parasitics, 5% derates
    :header-rows: 1
@@ -412,51 +412,46 @@ insertion budget.
      - FF
      - run
    * - setup, functional
-     - +4.3 ps
-     - +211.4 ps
-     - +263.8 ps
-     - F05
+     - +8.6 ps
+     - +218.6 ps
+     - +267.6 ps
+     - F08
    * - hold, functional
-     - +28.6 ps
-     - +15.3 ps
-     - +5.0 ps
-     - F05
+     - +23.8 ps
+     - +12.0 ps
+     - +5.9 ps
+     - F08
    * - setup, shift (worst)
-     - +4,471.0 ps
+     - +4,482.1 ps
      - 
      - 
-     - F05
+     - F08
    * - hold, shift
-     - +18.6 ps
-     - +15.3 ps
-     - +2.9 ps
-     - F05
+     - +15.9 ps
+     - +10.3 ps
+     - +5.6 ps
+     - F08
    * - clock-pin slew (limit 60 ps)
      - 
-     - 53.9 ps
+     - 29.7 ps
      - 
-     - F05
+     - F08
 
-.. list-table:: Open items
+.. list-table:: Items for the integrator
    :header-rows: 1
 
    * - item
      - state
      - run
-   * - input slew of the first tclk delay cells
-     - 364.5 ps at SS against 320 ps on two pins of the tclk net in front of the hclk and refclk
-       scan clock muxes; scan mode only
-     - F05
    * - sclk insertion
-     - 365.4 ps against 350 ps at an SRAM clock pin of the coefficient tree; the SoC must
-       balance sclk against this figure, not the budget
-     - F05
+     - 342.8 ps of the 350 ps budget; the SoC balances sclk against this figure
+     - F08
    * - Liberty models against the flat design
      - see below
-     - F05
+     - F08
    * - static IR drop
-     - 2.459% of the 2.5% limit, almost nothing left for the SoC's grid
-     - F05
+     - 2.451% of the 2.5% limit, 0.05 points left for the SoC's grid
+     - F08
 
 Timing models
 ~~~~~~~~~~~~~
@@ -465,9 +460,9 @@ The Liberty models are written by OpenSTA's model writer from the routed design 
 one corner in each session. Read back against the flat netlist with the same constraints
 (``make handoff-check``), they differ from it in two ways that the writer cannot carry. It sets
 the 5% derates aside, so the models' input setup and hold requirements are optimistic by up to
-38.9 ps and 24.5 ps at SS and 20.3 ps and 14.7 ps at FF. And it gives each output one
+36.8 ps and 25.7 ps at SS and 18.7 ps and 14.9 ps at FF (run F08). And it gives each output one
 clock-to-output time, from the latest path, so the earliest change at an output comes up to
-35.3 ps (SS) and 17.8 ps (FF) sooner than the model says, which is optimistic for the SoC's hold
+34.4 ps (SS) and 17.7 ps (FF) sooner than the model says, which is optimistic for the SoC's hold
 on ``rdc``'s outputs. The SoC should time hold at the block's boundary with the flat netlist and
 its SPEF, which are handed off too, or take these figures as margin on the models.
 

@@ -145,6 +145,37 @@ report::
 Other figures: 37,078 placed cells, 4,869 um2 of cells, 55.9% utilization, 64.3 mW, clock-pin
 slew 29.7 ps at TT, sclk port registers within 34.9 ps of the mean arrival at sign-off (SS), 0 router markers, no deck marker beyond a stock block's in the windows drawn.
 
+Release run and hand-off views
+------------------------------
+
+On the same build, ``signoff run signoff/rdc.toml --release``::
+
+   SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` wrote the views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC of both
+modes, trunk report), and ``make handoff-check`` read them back::
+
+   layout   pass
+   lib_slow pass
+   lib_fast pass
+   ports    FAIL SS setup, SS hold, SS output_max, SS output_min, FF setup, FF hold, FF output_max, FF output_min
+   trunk    pass
+   headers  pass
+
+   corner quantity     rows    worst  port                      over  without derates
+   SS     setup         103    -36.8  ahb_haddr[2]               103            -13.9
+   SS     hold           98    -25.7  scan_in[7]                  98              9.9
+   SS     output_max     92     16.1  det_sample[18]              92             15.4
+   SS     output_min     92     34.4  det_sample[3]               92             36.2
+   FF     setup         103    -18.7  ahb_haddr[0]               102             -3.0
+   FF     hold           98    -14.9  scan_in[7]                  97              2.8
+   FF     output_max     92      7.1  det_sample[2]               84              6.8
+   FF     output_min     92     17.7  ahb_hreadyout               92             18.6
+
+The port-timing differences are of the same kind and size as F05's (inputs up to 38.9 ps
+optimistic at SS, outputs' earliest change up to 35.3 ps): the model writer sets the derates
+aside and gives each output one clock-to-output time. They stay a listed miss.
+
 The clean run
 -------------
 
@@ -154,4 +185,9 @@ repair stages, wrote every file identical byte for byte (SHA-256) to the first c
 stages and ``fill`` to ``final.odb``, which sign-off reads. Its ``final.spef`` differs only in the
 ``*DATE`` line. The two GDS files have the same 6,868,382 records and differ in 127 of them, all
 time stamps of the library header (BGNLIB, 1) and of the structures (BGNSTR, 126).
-Its own sign-off had not run when this record was written.
+Its ``make signoff`` ran sign-off with the ``ir`` pending row still listed and failed on that
+row alone, as the first clone's did; its own checks all passed, with the same figures. At
+2d3edc4 (pending list empty, figures recorded), ``signoff run signoff/rdc.toml`` on the clean
+build::
+
+   SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -13,8 +13,10 @@ The design is **signed off** at its build of commit ac4f447: `make signoff` take
 checkout to GDS and runs the whole sign-off in both modes at SS, TT and FF and the project's own
 checks, and on run F08 sign-off ends in **SIGNOFF PASS** at `rdc`, 28 checks passed, with an
 empty `signoff/pending` and the figures recorded from that build in `runs/signoff.csv`. Every
-target below is met and every own check passes. Release 1.0 was built from the earlier run F05,
-which was not signed off; no release has been cut from F08.
+target below is met and every own check passes, except one row: the hand-off read-back finds
+the Liberty models' port timing further from the flat design than its 4 ps tolerance, a limit of
+OpenSTA's model writer that the integration notes give as margin. Release 1.1 is built from F08 (see below); release 1.0,
+from the earlier run F05, was not signed off.
 
 ## Targets and results
 
@@ -22,7 +24,8 @@ Figures come from run F08 (`runs/f08_full_signoff.rst`) unless another run is na
 the records. F08 is `make signoff` on a clone of commit 041933d that moved to ac4f447 when the
 first routed repair had shown what that commit fixes, rebuilding from that stage on; every stage
 keeps a content stamp of its inputs and repeats exactly at its fixed thread count. A second
-clone of ac4f447 built from nothing is the clean run; the record says how its databases compare.
+clone of ac4f447 built from nothing is the clean run: it wrote every database identical byte for
+byte to the first clone's, up to `final.odb`, and sign-off on it ends in SIGNOFF PASS too.
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. SRAM timing
 and power rest on the kit's typical-only SRAM view, so paths through the SRAMs, the power figure
 and the IR drop are estimates.
@@ -50,7 +53,7 @@ and the IR drop are estimates.
 | size | about 35,000 cells at FIR_TAPS 10 (at most 70,000) | 34,059 cells after synthesis, 37,078 placed with 8 SRAMs | sign-off `size`, `placement` | met |
 | outline | 2:1, 53% at the start, at most 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% at the start | sign-off `goals`, `scripts/check_floorplan.py` | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.0% branches; 90% and 85% of mutants | sign-off `coverage`, `mutants` | met |
-| hand-off views read back | every view read by an integrator's tool | release 1.0's views (F05): LEF, GDS, both models, trunk report and headers pass; the models' port timing differs from the flat design by up to 38.9 ps; not made for F08 | `make handoff-check` | models' port timing missed (see below) |
+| hand-off views read back | every view read by an integrator's tool | release 1.1's views (F08): LEF, GDS, both models, trunk report and headers pass; the models' port timing differs from the flat design by up to 36.8 ps | `make handoff-check` | models' port timing missed (see below) |
 
 ## What is closed and what is open
 
@@ -99,13 +102,13 @@ Open:
 
 - Insertion is 342.8 ps of the 350 ps budget and skew 71.5 ps of 80 ps (F08): met, with 7.2 ps
   and 8.5 ps left. The coefficient tree is the latest; its far branches and SRAM row set both.
-- The Liberty models' port timing (release 1.0's views) differs from the flat routed design by
-  more than the 4 ps that the read-back allows: OpenSTA's model writer drops the 5% derates
-  (inputs up to 38.9 ps optimistic at SS) and gives one clock-to-output per output from the
-  latest path (the earliest output change up to 35.3 ps late at SS, 17.8 ps at FF). The
-  integration notes give these as margins, and the flat netlist and SPEF are handed off for hold
-  at the SoC. No views were made from F07 or F08, and the integration notes still give F05's
-  figures.
+- The Liberty models' port timing (release 1.1's views, F08) differs from the flat routed design
+  by more than the 4 ps that the read-back allows: OpenSTA's model writer drops the 5% derates
+  (input setup up to 36.8 ps and hold up to 25.7 ps optimistic at SS) and gives one
+  clock-to-output per output from the latest path (the earliest output change up to 34.4 ps
+  sooner than the model says at SS, 17.7 ps at FF). The integration notes give these as margins,
+  and the flat netlist and SPEF are handed off for hold at the SoC. Release 1.0's views (F05)
+  had the same two faults.
 - SRAM timing and power rest on the kit's typical-only view.
 - Mutant survivors in sign-off's draw (27 of 30, 17 of 20 control): four change only clock
   gating and one holds a capture SRAM enable on; the probe bench catches all five, but the
@@ -123,13 +126,22 @@ Open:
   u_coef_store 5,199, u_slicer 2,793, u_timing_loop 1,762, u_capture 1,263, the other eight units
   54 to 923 each.
 
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) has the flow of commit ac4f447, and its figures come from run F08
+(`runs/f08_full_signoff.rst`). It is **signed off**: on the F08 build, `signoff run
+signoff/rdc.toml` ends in SIGNOFF PASS at `rdc` (28 checks passed), and so does `signoff run
+--release`, whose bars allow no open item. Its hand-off views were made by `make handoff` on the
+same build and read back by `make handoff-check`: layout, both Liberty models, trunk report and
+headers pass; the models' port timing fails the read-back's 4 ps tolerance, as listed above, and
+the integration notes (`doc/integration.rst`) give those differences as margins.
+
 ## Release 1.0
 
-Release 1.0 is commit 2338a83 (tag `v1.0`), whose flow is that of commit 3e99f37 and whose figures come
-from run F05 (`runs/f05_full_release.rst`). It is **not signed off**: sign-off on the F05 build
-ends in SIGNOFF OPEN with two misses (the tclk run's slew and the insertion budget, both closed
-since), so `signoff run --release`, whose bars allow no
-open item, was not run. The hand-off views are those of F05 (`make handoff` on the same build).
+Release 1.0 is commit 2338a83 (tag `v1.0`), whose flow is that of commit 3e99f37 and whose
+figures come from run F05 (`runs/f05_full_release.rst`). It is not signed off: sign-off on the
+F05 build ended in SIGNOFF OPEN with two misses (the tclk run's slew and the insertion budget,
+both closed since), so `signoff run --release` was not run.
 
 ## RTL freeze
 
