@@ -191,3 +191,8 @@ row alone, as the first clone's did; its own checks all passed, with the same fi
 build::
 
    SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+At the release commit, 766e03c (tag ``v1.1``, records and notes only since 2d3edc4),
+``signoff run signoff/rdc.toml --release`` on the clean build::
+
+   SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
