@@ -128,11 +128,12 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) has the flow of commit ac4f447, and its figures come from run F08
-(`runs/f08_full_signoff.rst`). It is **signed off**: on the F08 build, `signoff run
-signoff/rdc.toml` ends in SIGNOFF PASS at `rdc` (28 checks passed), and so does `signoff run
---release`, whose bars allow no open item. Its hand-off views were made by `make handoff` on the
-same build and read back by `make handoff-check`: layout, both Liberty models, trunk report and
+Release 1.1 is commit 766e03c (tag `v1.1`), whose flow is that of commit ac4f447 and whose
+figures come from run F08 (`runs/f08_full_signoff.rst`). It is **signed off**: on the F08 build,
+`signoff run signoff/rdc.toml` ends in SIGNOFF PASS at `rdc` (28 checks passed), and so does
+`signoff run --release`, whose bars allow no open item, both on the working clone and on the
+clean clone (the latter also at 766e03c itself). Its hand-off views were made by `make handoff`
+on the working clone's build and read back by `make handoff-check`: layout, both Liberty models, trunk report and
 headers pass; the models' port timing fails the read-back's 4 ps tolerance, as listed above, and
 the integration notes (`doc/integration.rst`) give those differences as margins.
 
