@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it, working concrete
 cases through the requirements and the plan. A second reading of the plan later added D11 to
 D15. D16 and D17 came from the closure runs, and their fixes were given to a reader who had no
-part in them. Each finding below held for the design as it stood, and the specification now
+part in them. E1 to E5 came from a reading, by readers new to it, of the plan for the hand-off
+models' fix (release 1.2) and for the loop status flags, which were added to the signed-off
+layout as an ECO. Each finding below held for the design as it stood, and the specification now
 carries its fix. Bench runs are named as in ``design.json`` (``test=NAME``); the other checks
 are sign-off checks or the project's own scripts, and the runs that produced their figures are
 in ``runs/``.
@@ -171,3 +173,22 @@ in ``runs/``.
        selects, match their trees' mean tclk arrival to the sclk tree's.
      - run C04; sign-off ``slack`` in shift at SS, TT and FF (runs F03 and F05); shift
        simulation of the final netlist (``make scan-sim-final``)
+   * - E1
+     - A model written, or a reference timed, under constraints with a driving cell on the
+       clock ports counts that driver into every clock-to-output arc (about 25 ps), so the SoC
+       reads hold on the block's outputs about 23 ps better than it is, and a read-back under
+       the same constraints cannot see it.
+     - high
+     - Models and the flat reference are both made without the ports' drivers, and the
+       read-back drives the model's pins and the flat netlist alike, with a BUFx4 on each
+       clock and a BUFx2 on each other input.
+     - ``make handoff-check`` at SS and FF (run H01), shown to fail on the writer's tables
+       written with the drivers
+   * - E5
+     - A read-back tolerance of 4 ps in both directions lets an FF early arc 3.9 ps optimistic
+       pass, so SoC hold closed at +2 ps against the model is -1.9 ps in silicon.
+     - low
+     - No optimism beyond the tables' rounding (0.002 ps); pessimism reported per quantity
+       and held within the 8 ps hold uncertainty.
+     - ``make handoff-check`` at SS and FF (run H01), shown to fail on a model with one arc
+       1 ps optimistic

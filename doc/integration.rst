@@ -8,10 +8,11 @@ the formatter and the SoC fabric. Each copy runs on the sclk of its own front en
 copies share hclk, refclk and tclk. Apart from those clocks, the test controls and the AHB-Lite
 fabric, the copies have no signal in common.
 
-A build hands off the GDS, an abstract (LEF), slow and fast Liberty models, the netlist with its
-parasitics (SPEF), the constraints of both modes and the trunk report. The abstract blocks every
-layer that the block uses over its whole outline, so the SoC routes nothing across it. The
-Liberty models leave out the input drivers and output loads, which the SoC supplies.
+A build hands off the GDS, an abstract (LEF), a late and an early Liberty model for each of SS
+and FF, the netlist with its parasitics (SPEF), the constraints of both modes and the trunk
+report. The abstract blocks every layer that the block uses over its whole outline, so the SoC
+routes nothing across it. The Liberty models leave out the input drivers and output loads, which
+the SoC supplies.
 
 Pins
 ----
@@ -447,7 +448,7 @@ build passes too (SIGNOFF PASS, 28 checks).
      - 342.8 ps of the 350 ps budget; the SoC balances sclk against this figure
      - F08
    * - Liberty models against the flat design
-     - see below
+     - no port optimistic at SS or FF; at most 0.001 ps pessimistic (see below)
      - F08
    * - static IR drop
      - 2.451% of the 2.5% limit, 0.05 points left for the SoC's grid
@@ -456,15 +457,46 @@ build passes too (SIGNOFF PASS, 28 checks).
 Timing models
 ~~~~~~~~~~~~~
 
-The Liberty models are written by OpenSTA's model writer from the routed design with its SPEF,
-one corner in each session. Read back against the flat netlist with the same constraints
-(``make handoff-check``), they differ from it in two ways that the writer cannot carry. It sets
-the 5% derates aside, so the models' input setup and hold requirements are optimistic by up to
-36.8 ps and 25.7 ps at SS and 18.7 ps and 14.9 ps at FF (run F08). And it gives each output one
-clock-to-output time, from the latest path, so the earliest change at an output comes up to
-34.4 ps (SS) and 17.7 ps (FF) sooner than the model says, which is optimistic for the SoC's hold
-on ``rdc``'s outputs. The SoC should time hold at the block's boundary with the flat netlist and
-its SPEF, which are handed off too, or take these figures as margin on the models.
+Each corner has two models: ``rdc_slow_late.lib`` and ``rdc_slow_early.lib`` for SS,
+``rdc_fast_late.lib`` and ``rdc_fast_early.lib`` for FF. They carry the flat routed design's own
+port timing under its 5% derates. The late model gives the setup requirement of every input
+and the latest change of every output from the late analysis, and the early model gives the
+hold requirement and the earliest output change from the early one. Both hold the same setup
+and hold figures, so only the clock-to-output arcs differ between them. Read them as the
+maximum and minimum library of their corner and keep the block out of the SoC's own derates,
+because the figures already contain the block's. In OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max rdc_slow_late.lib
+   read_liberty -min rdc_slow_early.lib
+   # the SoC's netlist and constraints, then
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_rdc_0]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_rdc_0]
+
+Other timers take the early model as the minimum library of the late one. A timer that also
+derates the block only adds pessimism (5% of a clock-to-output time is about 25 ps at SS). A
+timer that reads the late model alone gets the right setup and hold requirements but takes each
+output's earliest change from its latest, which is optimistic for the SoC's hold on ``rdc``'s
+outputs.
+
+The models are made in two steps. OpenSTA's model writer, one corner in a session, gives the
+tables' shape, as a function of output load for each clock-to-output arc. It sets the derates
+aside and keeps one clock-to-output arc per output, from the latest path, so its figures were
+optimistic by up to 36.8 ps on input setup and 34.4 ps on the earliest output change at SS in
+release 1.1. ``scripts/handoff_model.py`` then moves every arc, for each data edge, onto the
+flat design's figure, timed with the same drivers, loads and constraints in a one-instance
+wrapper, and rounds each value to 0.001 ps on the safe side. ``make handoff-check`` times the
+models and the flat netlist with its SPEF again and fails on any port where a model is
+optimistic beyond that rounding, or pessimistic by more than the 8 ps hold uncertainty. With
+the drivers of ``rdc_func.sdc`` (``BUFx4_ASAP7_75t_R`` on each clock and ``BUFx2_ASAP7_75t_R``
+on each other input) and 5 fF loads, run F08's models match the flat design within 0.001 ps at
+every port, corner and edge. Away from those drivers and loads, the tables keep the writer's
+slope, which the read-back does not judge.
+
+The clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` are the writer's, without
+derates: they give the insertion delay for the SoC's clock tree balancing and take no part in
+timing the block's ports. The read-back does not judge them.
 
 The SRAMs have a typical-only timing view, which sign-off derates by 10% instead of 5%. Paths
 through the SRAMs are therefore estimates, and so are the SRAM power and the IR drop.

@@ -12,9 +12,16 @@ STA = sta -no_init -no_splash -threads $(READBACK_THREADS) -exit
 # not decode, as the Interface document lists them under Ports, and the supplies.
 HANDOFF_UNTIMED = tclk scan_mode scan_en ahb_hburst* ahb_hprot* ahb_htrans[0] VDD VSS
 
-# A model error reaches the integrating level unseen, so it may use at most
-# half of the smallest margin in rdc_func.sdc, the 8 ps hold uncertainty.
-HANDOFF_PORT_TOLERANCE = 4
+# A model error reaches the integrating level unseen. No port may be
+# optimistic beyond the tables' rounding (0.001 ps in the models, 0.001 ps in
+# the printed figures), and the pessimism, which costs the integrating level
+# margin, stays within the 8 ps hold uncertainty.
+HANDOFF_ROUNDING = 0.002
+HANDOFF_PESSIMISM = 8
+
+# The models read back, CORNER standing for slow or fast
+READBACK_LATE ?= $(HANDOFF_DIR)/rdc_CORNER_late.lib
+READBACK_EARLY ?= $(HANDOFF_DIR)/rdc_CORNER_early.lib
 
 READBACK_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) READBACK_DIR=$(READBACK_DIR) \
   HANDOFF_UNTIMED='$(HANDOFF_UNTIMED)'
@@ -39,20 +46,24 @@ $(READBACK_DIR)/layout.txt: FORCE
 	  --gds $(HANDOFF_DIR)/rdc.gds --netlist $(HANDOFF_DIR)/rdc.v --tech-lef $(TECH_LEF) \
 	  --layer-file $(FLOW_DIR)/klayout.lyt --cell-lefs '$(CELL_LEFS)' --report $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-# Liberty models in a wrapper, and the port timing of model and flat design
+# Liberty models in a wrapper, read as the late and early libraries, and the
+# port timing of models and flat design
 $(READBACK_DIR)/lib_%.txt: FORCE
 	@rm -f $@ $(@D)/timing_model_$*.txt; mkdir -p $(@D); echo "$@"; \
-	$(READBACK_ENV) READBACK_SIDE=model READBACK_CORNER=$* READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
+	$(READBACK_ENV) READBACK_SIDE=model READBACK_LABEL=model READBACK_CORNER=$* \
+	  READBACK_MODEL_LATE=$(subst CORNER,$*,$(READBACK_LATE)) READBACK_MODEL_EARLY=$(subst CORNER,$*,$(READBACK_EARLY)) \
+	  READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
 	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(READBACK_DIR)/timing_flat_%.txt: FORCE
 	@rm -f $@; mkdir -p $(@D); echo "$@"; \
-	$(READBACK_ENV) READBACK_SIDE=flat READBACK_CORNER=$* READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
+	$(READBACK_ENV) READBACK_SIDE=flat READBACK_LABEL=flat READBACK_CORNER=$* \
+	  READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
 	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(READBACK_DIR)/ports.txt: $(foreach corner,slow fast,$(READBACK_DIR)/lib_$(corner).txt $(READBACK_DIR)/timing_flat_$(corner).txt) FORCE
-	@rm -f $@; echo "$@"; python3 scripts/handoff_ports.py $(@D) $(HANDOFF_PORT_TOLERANCE) slow fast > $@.log 2>&1 || \
-	  { tail -5 $@.log; exit 1; }
+	@rm -f $@; echo "$@"; python3 scripts/handoff_ports.py $(@D) $(HANDOFF_ROUNDING) $(HANDOFF_PESSIMISM) slow fast \
+	  > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # Trunk report and the views' headers
 $(READBACK_DIR)/trunk.txt: FORCE

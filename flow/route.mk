@@ -231,7 +231,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/klayout.lyt
 # Hand-off views: GDS, abstract LEF, slow and fast Liberty models, netlist,
 # parasitics, constraints of both modes and the trunk report
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS = rdc.gds rdc.v rdc.spef rdc_slow.lib rdc_fast.lib rdc_func.sdc rdc_shift.sdc rdc.lef trunk_report.txt
+HANDOFF_VIEWS = rdc.gds rdc.v rdc.spef rdc_slow_late.lib rdc_slow_early.lib rdc_fast_late.lib rdc_fast_early.lib \
+  rdc_func.sdc rdc_shift.sdc rdc.lef trunk_report.txt
+HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)_model
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
@@ -244,9 +246,28 @@ $(addprefix $(HANDOFF_DIR)/,rdc.gds rdc.v rdc.spef trunk_report.txt): $(FLOW_SCR
 	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_COPY=$(@F) $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(HANDOFF_DIR)/rdc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
+# Liberty models: the writer's tables, the port timing of those tables and of
+# the flat design in the read-back's wrapper, and the late and early models
+$(HANDOFF_MODEL_DIR)/rdc_%_writer.lib: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
 	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(OPENROAD) \
-	  $(FLOW_SCRIPTS)/handoff.tcl > $(@D)/rdc_$*.lib.log 2>&1 || { tail -20 $(@D)/rdc_$*.lib.log; exit 1; }
+	  $(FLOW_SCRIPTS)/handoff.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(HANDOFF_MODEL_DIR)/timing_writer_%.txt: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib $(HANDOFF_DIR)/rdc.v \
+  $(HANDOFF_DIR)/rdc_func.sdc scripts/handoff_timing.tcl
+	@echo "$@"; $(READBACK_ENV) READBACK_DIR=$(@D) READBACK_SIDE=model READBACK_LABEL=writer READBACK_CORNER=$* \
+	  READBACK_MODEL_LATE=$< READBACK_MODEL_EARLY=$< READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
+	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(HANDOFF_MODEL_DIR)/timing_flat_%.txt: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/rdc_func.sdc scripts/handoff_timing.tcl
+	@mkdir -p $(@D); echo "$@"; $(READBACK_ENV) READBACK_DIR=$(@D) READBACK_SIDE=flat READBACK_LABEL=flat READBACK_CORNER=$* \
+	  READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
+	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+.PRECIOUS: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib $(HANDOFF_MODEL_DIR)/timing_writer_%.txt $(HANDOFF_MODEL_DIR)/timing_flat_%.txt
+$(HANDOFF_DIR)/rdc_%_late.lib $(HANDOFF_DIR)/rdc_%_early.lib: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib \
+  $(HANDOFF_MODEL_DIR)/timing_writer_%.txt $(HANDOFF_MODEL_DIR)/timing_flat_%.txt scripts/handoff_model.py
+	@echo "$(HANDOFF_DIR)/rdc_$*_late.lib $(HANDOFF_DIR)/rdc_$*_early.lib"; python3 scripts/handoff_model.py $(wordlist 1,3,$^) $* \
+	  $$(sha256sum $(FLOW_DIR)/final.odb | cut -c1-12) $(HANDOFF_DIR)/rdc_$*_late.lib $(HANDOFF_DIR)/rdc_$*_early.lib
 
 $(HANDOFF_DIR)/rdc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_MODE=$* $(OPENROAD) \

@@ -262,6 +262,16 @@ deck in a sign-off run.
      - 0 router markers; 0 deck markers beyond a stock block's
      - 37,078 placed cells, 4,869 um2, 55.9%
      - 2.451% (VDD), 2.247% (VSS)
+   * - :doc:`h01_handoff_models`
+     - F08's build; hand-off scripts of release 1.2 (late and early models, stricter read-back)
+     - hand-off views and their read-back, all rows passing; no database changed
+     - as F08
+     - as F08
+     - as F08
+     - as F08
+     - as F08
+     - as F08
+     - as F08
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

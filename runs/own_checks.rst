@@ -86,6 +86,17 @@ Later checks
    * - ``make handoff-check``, port timing
      - the arc-removed model; the flat design against itself with one value moved by 541 ps
      - the missing setup and hold rows; the 541 ps difference, exit 1
+   * - ``make handoff-check``, port timing, late and early models (run H01)
+     - release 1.1's models; release 1.2's models with ``afe_sample[0]``'s hold at FF 1 ps
+       lower; the writer's tables written with the ports' drivers
+     - ``ports FAIL SS setup optimistic, SS hold optimistic, ...`` in all eight quantities;
+       ``FF hold 196 1.000 afe_sample[0] 1`` and ``ports FAIL FF hold optimistic``; optimistic
+       rows in every quantity and pessimistic ones beyond 8 ps; make exits 2 each time
+   * - ``scripts/handoff_model.py`` (run H01)
+     - F08's flat port timing with a line cut short; the same with a figure for an arc that the
+       writer's model lacks (``det_valid`` against hclk)
+     - ``unparsed line: afe_sample[0] setup sclk check rise``; ``flat port timing that the
+       writer's model has no arc for: det_valid output_max hclk rise``, exit 1
    * - ``make handoff-check``, trunk report and headers
      - a report cut after ``u_buf_port``; views of an earlier build checked against another
        database

@@ -26,17 +26,21 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_spef $::env(FLOW_OUT)/final.spef
 
     # The model leaves out the ports' driving cells, which the integrating
-    # level supplies, so that no arc carries a driver's delay twice.
+    # level supplies, so that no arc carries a driver's delay twice. The
+    # writer sets the derates aside and keeps one arc per output, so this is
+    # only the tables' shape: scripts/handoff_model.py moves every arc onto
+    # the flat design's late and early port timing.
     set ::rdc_timing_model 1
     read_constraints $::env(SDC_FUNC)
-    write_timing_model -library_name rdc_$corner -cell_name rdc $out/rdc_$corner.lib
+    set tables $out/rdc_${corner}_writer.lib
+    write_timing_model -library_name rdc_$corner -cell_name rdc $tables
 
     # Liberty's own comment attribute carries the header.
-    set channel [open $out/rdc_$corner.lib]
+    set channel [open $tables]
     set text [read $channel]
     close $channel
-    regsub {comment\s*: "";} $text "comment : \"rdc $corner model, $made\";" text
-    set channel [open $out/rdc_$corner.lib w]
+    regsub {comment\s*: "";} $text "comment : \"rdc $corner tables, $made\";" text
+    set channel [open $tables w]
     puts -nonewline $channel $text
     close $channel
 } elseif {[info exists ::env(HANDOFF_MODE)]} {

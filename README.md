@@ -13,10 +13,10 @@ The design is **signed off** at its build of commit ac4f447: `make signoff` take
 checkout to GDS and runs the whole sign-off in both modes at SS, TT and FF and the project's own
 checks, and on run F08 sign-off ends in **SIGNOFF PASS** at `rdc`, 28 checks passed, with an
 empty `signoff/pending` and the figures recorded from that build in `runs/signoff.csv`. Every
-target below is met and every own check passes, except one row: the hand-off read-back finds
-the Liberty models' port timing further from the flat design than its 4 ps tolerance, a limit of
-OpenSTA's model writer that the integration notes give as margin. Release 1.1 is built from F08 (see below); release 1.0,
-from the earlier run F05, was not signed off.
+target below is met and every own check passes. Release 1.1 is built from F08 (see below), and
+its build's hand-off views now include late and early timing models that the read-back finds
+never optimistic against the flat routed design (run H01). Release 1.0, from the earlier run
+F05, was not signed off.
 
 ## Targets and results
 
@@ -53,9 +53,20 @@ and the IR drop are estimates.
 | size | about 35,000 cells at FIR_TAPS 10 (at most 70,000) | 34,059 cells after synthesis, 37,078 placed with 8 SRAMs | sign-off `size`, `placement` | met |
 | outline | 2:1, 53% at the start, at most 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% at the start | sign-off `goals`, `scripts/check_floorplan.py` | met |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.5% lines, 99.0% branches; 90% and 85% of mutants | sign-off `coverage`, `mutants` | met |
-| hand-off views read back | every view read by an integrator's tool | release 1.1's views (F08): LEF, GDS, both models, trunk report and headers pass; the models' port timing differs from the flat design by up to 36.8 ps | `make handoff-check` | models' port timing missed (see below) |
+| hand-off views read back | every view read by an integrator's tool; no model figure optimistic against the flat design, pessimism at most 8 ps | release 1.2's views (F08, run H01): LEF, GDS, trunk report and headers pass; the late and early models at SS and FF match the flat design at every port and edge, none optimistic, at most 0.001 ps pessimistic | `make handoff-check` | met |
 
 ## What is closed and what is open
+
+Closed in H01 (hand-off views of F08, no database changed):
+
+- Timing models (`runs/h01_handoff_models.rst`): OpenSTA's model writer ignores the derates
+  (its output is the same byte for byte with none, 5% or 50%) and keeps one clock-to-output arc
+  per output, from the latest path, which left release 1.1's models optimistic by up to 36.8 ps
+  on input setup and 34.4 ps on the earliest output change at SS. Each corner now has a late and
+  an early model whose every arc is moved, per data edge, onto the flat design's own port timing
+  under OCV. The read-back allows no optimism beyond the tables' rounding and at most 8 ps of
+  pessimism, and fails on release 1.1's models, on a model with one arc 1 ps optimistic, and on
+  tables written with the ports' drivers.
 
 Closed in F08:
 
@@ -102,13 +113,6 @@ Open:
 
 - Insertion is 342.8 ps of the 350 ps budget and skew 71.5 ps of 80 ps (F08): met, with 7.2 ps
   and 8.5 ps left. The coefficient tree is the latest; its far branches and SRAM row set both.
-- The Liberty models' port timing (release 1.1's views, F08) differs from the flat routed design
-  by more than the 4 ps that the read-back allows: OpenSTA's model writer drops the 5% derates
-  (input setup up to 36.8 ps and hold up to 25.7 ps optimistic at SS) and gives one
-  clock-to-output per output from the latest path (the earliest output change up to 34.4 ps
-  sooner than the model says at SS, 17.7 ps at FF). The integration notes give these as margins,
-  and the flat netlist and SPEF are handed off for hold at the SoC. Release 1.0's views (F05)
-  had the same two faults.
 - SRAM timing and power rest on the kit's typical-only view.
 - Mutant survivors in sign-off's draw (27 of 30, 17 of 20 control): four change only clock
   gating and one holds a capture SRAM enable on; the probe bench catches all five, but the
@@ -133,9 +137,9 @@ figures come from run F08 (`runs/f08_full_signoff.rst`). It is **signed off**: o
 `signoff run signoff/rdc.toml` ends in SIGNOFF PASS at `rdc` (28 checks passed), and so does
 `signoff run --release`, whose bars allow no open item, both on the working clone and on the
 clean clone (the latter also at 766e03c itself). Its hand-off views were made by `make handoff`
-on the working clone's build and read back by `make handoff-check`: layout, both Liberty models, trunk report and
-headers pass; the models' port timing fails the read-back's 4 ps tolerance, as listed above, and
-the integration notes (`doc/integration.rst`) give those differences as margins.
+on the working clone's build and read back by `make handoff-check` as it then stood: layout, both
+Liberty models, trunk report and headers passed, and the models' port timing failed its 4 ps
+tolerance. Those models are optimistic (run H01) and are replaced by release 1.2's.
 
 ## Release 1.0
 
@@ -165,7 +169,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: model cases up to date, sign-off of lock, design, bench, coverage and mutants, the probe bench, the flow through placement with its failure checks and the floorplan check, `signoff run --early` on the placed database, the four-state reset run, the SLVT share, and scan stitching with its shift simulation |
 | `make signoff` | everything from a clean checkout: the flow to GDS, the timing views of each mode and corner, `signoff run signoff/rdc.toml`, and the project's own checks on the final design (`final-checks`); fails if any part fails |
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` (the clock stage is followed by `cts_tclk` and `cts_shift`, the routed repair `eco`, in func, by `eco_shift` in shift and by `eco_hold_shift` and `eco_hold`, which take the last hold misses on extracted parasitics) |
-| `make final-report`, `picture`, `handoff`, `handoff-check` | timing of the routed design per mode and corner, the layout picture, the hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC of both modes, trunk report) in `build/handoff/`, and their read-back |
+| `make final-report`, `picture`, `handoff`, `handoff-check` | timing of the routed design per mode and corner, the layout picture, the hand-off views (GDS, LEF, late and early Liberty for SS and FF, netlist, SPEF, SDC of both modes, trunk report) in `build/handoff/`, and their read-back |
 | `make trunk-report` | the trunk and tree budgets after the clock stage; `build/flow/trunk_report_final.txt` is the same on the routed design |
 | `make final-checks` | the own checks: four-state reset run, SLVT share, shift simulation of the final netlist, idle power, wake on the netlist, trunk report |
 | `make reset-sim`, `slvt`, `scan-sim` | the four-state reset run, the SLVT share and the shift simulation at placement, as CI runs them |
