@@ -164,6 +164,33 @@ Seen to fail
   corners, up to 75.956 ps on the earliest output change at SS, and pessimistic beyond 8 ps on
   setup and the latest output change.
 
+Release 1.2
+-----------
+
+At commit 8a2feae, in a fresh clone whose flow folder is a copy of the clean clone's F08 build
+(``final.odb`` build ``04199ee7afd3``), ``make handoff`` wrote the views, each model byte for
+byte as in the runs above, and ``make handoff-check`` passed every row. Then::
+
+   signoff run signoff/rdc.toml --release -j 6 --out build/signoff/release
+   PASS  slack        36 of 36 items passed, 191 s
+   PASS  drc          3 of 3 items passed, 929 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The views of release 1.2 (sha256, first 16 digits)::
+
+   2050ba379d73e85c  rdc_fast_early.lib
+   5365b5203fb6868a  rdc_fast_late.lib
+   eafca64c29732998  rdc_slow_early.lib
+   72a225a0230afaef  rdc_slow_late.lib
+   948f92c1b009094b  rdc.gds
+   e7307438f23a6e84  rdc.lef
+   ed09e1e50bb59684  rdc.v
+   078eb805ae44d676  rdc.spef
+   1763cbe1b9eaae61  rdc_func.sdc
+   09915f7dc25f2807  rdc_shift.sdc
+   feef050e951f08d9  trunk_report.txt
+
 Not checked
 -----------
 

@@ -13,10 +13,10 @@ The design is **signed off** at its build of commit ac4f447: `make signoff` take
 checkout to GDS and runs the whole sign-off in both modes at SS, TT and FF and the project's own
 checks, and on run F08 sign-off ends in **SIGNOFF PASS** at `rdc`, 28 checks passed, with an
 empty `signoff/pending` and the figures recorded from that build in `runs/signoff.csv`. Every
-target below is met and every own check passes. Release 1.1 is built from F08 (see below), and
-its build's hand-off views now include late and early timing models that the read-back finds
-never optimistic against the flat routed design (run H01). Release 1.0, from the earlier run
-F05, was not signed off.
+target below is met and every own check passes. Releases 1.1 and 1.2 are built from F08 (see
+below); release 1.2 hands off late and early timing models that the read-back finds never
+optimistic against the flat routed design (run H01). Release 1.0, from the earlier run F05, was
+not signed off.
 
 ## Targets and results
 
@@ -129,6 +129,17 @@ Open:
   longest path and gives 46,878 cells against the flat 34,067): u_fir 23,928, u_lms 6,950,
   u_coef_store 5,199, u_slicer 2,793, u_timing_loop 1,762, u_capture 1,263, the other eight units
   54 to 923 each.
+
+## Release 1.2
+
+Release 1.2 is commit 8a2feae (tag `v1.2`): the F08 build of release 1.1 with new timing
+models, made by `make handoff` and read back by `make handoff-check` (every row passes: layout,
+both corners' late and early models, port timing, trunk report, headers), as run H01 records.
+`signoff run signoff/rdc.toml --release` on that build at the release commit ends in SIGNOFF
+PASS (28 checks). The build is a copy of the clean clone's F08 flow folder (`final.odb` build
+`04199ee7afd3`) under a fresh clone of 8a2feae. Its views are `rdc_slow_late.lib`, `rdc_slow_early.lib`, `rdc_fast_late.lib` and
+`rdc_fast_early.lib` in place of release 1.1's two models, with the GDS, LEF, netlist, SPEF,
+constraints and trunk report unchanged; the integration notes say how to read the models.
 
 ## Release 1.1
 
