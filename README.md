@@ -137,9 +137,11 @@ models, made by `make handoff` and read back by `make handoff-check` (every row 
 both corners' late and early models, port timing, trunk report, headers), as run H01 records.
 `signoff run signoff/rdc.toml --release` on that build at the release commit ends in SIGNOFF
 PASS (28 checks). The build is a copy of the clean clone's F08 flow folder (`final.odb` build
-`04199ee7afd3`) under a fresh clone of 8a2feae. Its views are `rdc_slow_late.lib`, `rdc_slow_early.lib`, `rdc_fast_late.lib` and
-`rdc_fast_early.lib` in place of release 1.1's two models, with the GDS, LEF, netlist, SPEF,
-constraints and trunk report unchanged; the integration notes say how to read the models.
+`04199ee7afd3`) under a fresh clone of 8a2feae. Its views are `rdc_slow_late.lib`,
+`rdc_slow_early.lib`, `rdc_fast_late.lib` and `rdc_fast_early.lib` in place of release 1.1's
+two models. The LEF, netlist, constraints and trunk report equal release 1.1's byte for byte,
+and the SPEF and GDS differ only in the time stamps that their writers put in. The integration
+notes say how to read the models.
 
 ## Release 1.1
 
