@@ -184,6 +184,38 @@ in ``runs/``.
        clock and a BUFx2 on each other input.
      - ``make handoff-check`` at SS and FF (run H01), shown to fail on the writer's tables
        written with the drivers
+   * - E2
+     - Back-to-back sectors: the next set load can come 20 cycles after the read gate falls
+       and one bridged read takes 5 to 6 hclk cycles, so firmware that reads SECTOR_STATUS and
+       then LOOP_STATUS gets sector N's index with sector N+1's cleared flags and does not
+       retry N.
+     - medium
+     - LOOP_STATUS [27:26] keep the finished sector's flags, copied at the clearing edge;
+       SECTOR_COUNT read before and after tells which pair to use (interface, "Loop status
+       flags").
+     - bench ``loop_flags`` on the ECO's patched copy: back-to-back sectors at the least gap,
+       a saturating sector N, reads straddling the next load paired by SECTOR_COUNT
+   * - E3
+     - TIMING_SAT from the clamp inside the integrator's adder has no named net in the
+       netlist, so an ECO that copies fan-in cones from registers copies the 20-bit adder and
+       the read multiplexer, removing base cells and breaking the cell estimate and the frozen
+       placement.
+     - medium
+     - The flags are taken from named registers (the integrator at a bound after a valid
+       update, the detector output registers and their valid bit), and the new read bits are
+       ORed into the read-data register's inputs through a kept net, the old multiplexer
+       kept.
+     - sign-off ``equiv`` of the ECO's netlist with the patched synthesis; ``[frozen]``
+       placement with no base cell moved or removed; cells added against the bound
+       (``signoff/rdc_eco1.toml``)
+   * - E4
+     - The router moves neighbouring wires, the trunk's too, so "only the changed nets" does
+       not hold and a moved trunk segment shifts gate arrivals with 7.2 ps of insertion and
+       8.5 ps of skew left.
+     - medium
+     - The ECO reports every net whose wiring changed; the reroute bound comes from a trial
+       route; the trunk report is a required own check of ``rdc_eco1``.
+     - the ECO's run record (nets rerouted, trunk and clock figures against the base)
    * - E5
      - A read-back tolerance of 4 ps in both directions lets an FF early arc 3.9 ps optimistic
        pass, so SoC hold closed at +2 ps against the model is -1.9 ps in silicon.
