@@ -42,8 +42,41 @@ include flow/route.mk
 include flow/checks.mk
 include flow/handoff.mk
 
+# ECO 1, the loop status flags
+# The frozen sources stay as they are; the patch applies to a copy whose
+# design description names its own files, and the ECO's stages work on the
+# base build's final database.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCH := eco/loop_status.patch
+ECO_SIGNOFF_CONFIG := signoff/rdc_eco1.toml
+ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/* model/*.py) $(shell find tests doc -type f 2>/dev/null)
+
+.PHONY: eco-src eco-mutants eco-early
+
+eco-src: $(ECO_SRC)/design.json
+
+$(BUILD)/eco/src.stamp: FORCE
+	@$(call stamp,$(ECO_PATCH) $(ECO_SOURCES),)
+
+$(ECO_SRC)/design.json: $(BUILD)/eco/src.stamp
+	@echo "$(ECO_SRC)"; rm -rf $(ECO_SRC) $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && \
+	  cp --parents $(ECO_SOURCES) $(ECO_SRC).new/ && \
+	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC).new < $(ECO_PATCH) && \
+	  mv $(ECO_SRC).new $(ECO_SRC)
+
+ECO1_SRC := $(ECO_SRC)
+ECO1_BASE := $(FLOW_DIR)
+include flow/eco1.mk
+
+eco-mutants: $(ECO_SRC)/design.json
+	python3 $(ECO_SRC)/model/gen_cases.py --check
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_mutants
+
+eco-early: $(ECO1_DIR)/synth.v
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO1_DIR)/synth.v --out $(BUILD)/signoff/eco1_early
+
 # What CI runs on every landing
-ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim
+ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim eco-mutants eco-early
 
 # Full sign-off from the sources: the layout to GDS, the timing views of the
 # flow, the sign-off command and the project's own checks. Every part runs,
@@ -53,7 +86,25 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k final-checks || status=1; \
+	$(MAKE) eco1 || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco1_full || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
+# The project's own checks and the hand-off views of the ECO's database, made
+# by the base's rules on the ECO's folder
+ECO1_MADE = -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds -o $(ECO1_DIR)/trunk_report_final.txt -o $(ECO1_DIR)/synth.v
+
+.PHONY: eco1-checks eco1-handoff eco1-handoff-check
+eco1-checks: $(ECO1_DIR)/final.odb $(ECO1_DIR)/trunk_report_final.txt
+	$(MAKE) -k final-checks FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(BUILD)/checks/eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/synth.v \
+	  $(ECO1_MADE)
+
+eco1-handoff: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds $(ECO1_DIR)/trunk_report_final.txt
+	$(MAKE) handoff FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/eco/handoff $(ECO1_MADE)
+
+eco1-handoff-check: eco1-handoff
+	$(MAKE) handoff-check FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/eco/handoff $(ECO1_MADE)
+
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

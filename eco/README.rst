@@ -1,0 +1,24 @@
+ECO patches
+===========
+
+The frozen design's sources (``design.json``, ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+``doc/``) stay as they were signed off, so that ``make`` rebuilds the frozen database. A
+functional change after sign-off is a patch here. ``make eco-src`` copies the frozen sources to
+``build/eco/src`` and applies the patch there, and the ECO's stages (``flow/eco1.mk``) and its
+sign-off configuration work on that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - level
+   * - ``loop_status.patch``
+     - ECO 1, the loop status flags in LOOP_STATUS[27:24], with the bench, model, cases and
+       documents that go with them
+     - ``rdc_eco1``
+
+A patch is written from an edited checkout by ``scripts/eco_patch.sh``, which also moves the
+copy's design description and the bench's case folder to ``build/eco/src``. The case files in
+the patch come from the copy's ``model/gen_cases.py``, and ``make eco-mutants`` checks that they
+still agree with it.

@@ -1,0 +1,86 @@
+# rdc ECO 1: global and detailed route of the nets that the ECO changed
+source $::env(FLOW_SCRIPTS)/flow_setup.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+read_db $::env(ECO1_IN)
+set block [ord::get_db_block]
+
+proc changed {object} {
+    expr {[odb::dbBoolProperty_find $object eco1_changed] ne "NULL"}
+}
+
+# Changed nets and cells, as the clock and scan stage marked them, and the
+# cells that an earlier attempt found without pin access
+set nets [lmap net [$block getNets] {expr {[changed $net] ? $net : [continue]}}]
+set cells [lmap inst [$block getInsts] {expr {[changed $inst] ? $inst : [continue]}}]
+set extra_file $::env(ECO1_ROUTE_EXTRA)
+if {[file exists $extra_file]} {
+    set channel [open $extra_file]
+    foreach name [split [string trim [read $channel]] \n] {
+        lappend cells [$block findInst $name]
+        puts "eco1_route: $name counts as changed (no pin access in an earlier attempt)"
+    }
+    close $channel
+}
+puts "eco1_route: [llength $nets] changed nets, [llength $cells] changed cells"
+
+# Global route
+# The incremental router reroutes the nets whose pins change while it runs,
+# so one pin of each changed net, on a cell that is not dont_touch, is taken
+# off and put back once it has started.
+set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(GRT_SIGNAL_LAYERS) $::env(GRT_LAYER_ADJUSTMENT)
+global_route -start_incremental
+foreach net $nets {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} continue
+        $iterm disconnect
+        $iterm connect $net
+        break
+    }
+}
+global_route -end_incremental
+global_connect
+check_supply_pins
+puts "eco1_route: [eco_destroy_wires $nets] changed nets lose their wires"
+
+# Detailed route
+# The nets of the cells beside each changed cell lose their wires too, clock
+# nets kept (eco_route.tcl). A pin left without access stops the router
+# (DRT-1231), most often on a cell that the ECO did not touch. Its cell is
+# then written to ECO1_ROUTE_EXTRA and the session ends with status 3, so
+# that the next attempt, in a fresh session, counts that cell as changed and
+# routes its own and its neighbours' nets again. A second route in the same
+# session starts from the router's state of the first and kept its markers.
+set_routing_layers -signal M2-M7 -clock M2-M7
+lassign [eco_neighbour_nets $block $cells $::env(ECO1_ROUTE_HALO) 1] beside neighbour_nets
+puts [format "eco1_route: %d cells within %.1f um of %d changed cells, %d more nets lose their wires" \
+    $beside $::env(ECO1_ROUTE_HALO) [llength $cells] [eco_destroy_wires $neighbour_nets]]
+utl::teeStringBegin
+set stopped [catch {detailed_route -output_drc $::env(ECO1_DRC) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$stopped} {
+    puts "eco1_route: detailed route stopped ($message)"
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        exit 1
+    }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[$block findInst $name] eq "NULL"} {
+        puts "eco1_route: no cell $name for pin $pin"
+        exit 1
+    }
+    set channel [open $extra_file a]
+    puts $channel $name
+    close $channel
+    puts "eco1_route: $name has no pin access; it counts as changed in the next attempt"
+    exit 3
+}
+
+# A route that leaves markers ends the stage: sign-off would fail it.
+set channel [open $::env(ECO1_DRC)]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco1_route: $markers router markers"
+if {$markers > 0} {
+    error "eco1_route: $markers router markers left (see $::env(ECO1_DRC))"
+}
+write_db $::env(ECO1_OUT)
