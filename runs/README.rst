@@ -272,6 +272,16 @@ deck in a sign-off run.
      - as F08
      - as F08
      - as F08
+   * - :doc:`e01_eco1`
+     - ECO 1 on F08's ``final.odb``, first route stage
+     - ECO to GDS; sign-off failed on 57 new nets left without wires
+     - +8.8 ps (new nets not extracted)
+     - 0
+     - +5.0 ps (FF, shift)
+     - not run
+     - 0 router markers; 57 opens
+     - 57 cells added, 0 moved or removed; 37,135 placed
+     - 2.451% (VDD)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -120,6 +120,14 @@ Later checks
        marker file passed)
      - ``test: 1 router markers left``; ``detailed route stopped (DRT-1231)``, the halo widened
        to 3.0 um, then ``detailed route stopped twice``, a Tcl error each time
+   * - ``flow/scripts/eco1_route.tcl``, nets without wires (the ECO's route)
+     - run E01's routed ECO database, whose 57 new nets the router had left without wires
+       (the check's lines run alone on it)
+     - ``eco1_route: 57 nets without wires: eq_full_scale_qn last_eq_full_scale_qn ...``, a Tcl
+       error; on run E02's route it printed ``0 nets without wires``
+   * - the patched copy's ``model/gen_cases.py --check`` (``make eco-mutants``)
+     - a copy of ``build/eco/src`` with one line of ``loop_flags/status.hex`` edited
+     - ``out of date: .../tests/cases/loop_flags/status.hex``, exit 1
 
 The idle-power run with the enable tied to 1 was made before a last change to the script's
 verdict code; the changed code was then run end to end on two good development netlists, but

@@ -27,3 +27,11 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 57
+
+[[goal]]
+figure = "nets_rerouted"
+max = 807
