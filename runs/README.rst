@@ -282,6 +282,16 @@ deck in a sign-off run.
      - 0 router markers; 57 opens
      - 57 cells added, 0 moved or removed; 37,135 placed
      - 2.451% (VDD)
+   * - :doc:`e01_eco1` (E02)
+     - ECO 1 on F08's ``final.odb``, changed nets made again for the global router
+     - ECO to GDS, SIGNOFF PASS at ``rdc_eco1``, own checks and hand-off read-back passing
+     - +2.8 ps
+     - 0
+     - +5.3 ps (FF, shift)
+     - not run
+     - 0
+     - 57 cells added, 0 moved or removed, 682 nets rerouted; 37,135 placed
+     - 2.451% (VDD)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

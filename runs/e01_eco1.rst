@@ -187,7 +187,20 @@ With the new nets extracted, the worst func path at SS is the read path that the
 ``capture_word[1]`` to ``s_rsp_rdata[25]`` at +2.8 ps; F08's worst, in the FIR's third stage,
 stays at +8.6 ps. ``signoff run signoff/rdc_eco1.toml --record`` ended in
 ``SIGNOFF PASS rdc_eco1: 28 passed`` (``lock`` not applicable in the build's clone, which has no
-lock folder beside it), and the own checks passed on the ECO database.
+lock folder beside it). ``make eco1-checks`` passed every own check on the ECO database: the
+four-state reset run on the patched synthesis, SLVT share 0%, the shift simulation through all
+eight chains (3,578 scan flops, 705 tclk cycles), idle power at 6.93% of full load (F08 6.92%),
+wake at 1.992 to 2.043 cycles, and the trunk report. ``make eco1-handoff-check`` read the ECO's
+views back with release 1.2's rules, and every row passed:
+
+::
+
+    corner quantity     rows most optimistic port                     count  most pessimistic port                     count
+    SS     setup         206           0.000 afe_sample[0]                0             0.001 ahb_hwdata[1]                0
+    SS     hold          196           0.000 afe_sample[0]                0             0.001 scan_in[6]                   0
+    FF     hold          196           0.000 afe_sample[0]                0             0.001 scan_in[5]                   0
+    FF     output_min    184           0.000 afe_pi_code[2]               0             0.001 scan_out[7]                  0
+    result: pass
 
 .. list-table::
    :header-rows: 1

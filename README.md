@@ -16,7 +16,9 @@ empty `signoff/pending` and the figures recorded from that build in `runs/signof
 target below is met and every own check passes. Releases 1.1 and 1.2 are built from F08 (see
 below); release 1.2 hands off late and early timing models that the read-back finds never
 optimistic against the flat routed design (run H01). Release 1.0, from the earlier run F05, was
-not signed off.
+not signed off. ECO 1, the loop status flags in LOOP_STATUS[27:24], is a patch and a scripted
+ECO on F08's database; on its run E02 sign-off ends in SIGNOFF PASS at level `rdc_eco1`, and
+release 1.3, which needs both levels from one clean `make signoff`, is not made yet.
 
 ## Targets and results
 
@@ -56,6 +58,27 @@ and the IR drop are estimates.
 | hand-off views read back | every view read by an integrator's tool; no model figure optimistic against the flat design, pessimism at most 8 ps | release 1.2's views (F08, run H01): LEF, GDS, trunk report and headers pass; the late and early models at SS and FF match the flat design at every port and edge, none optimistic, at most 0.001 ps pessimistic | `make handoff-check` | met |
 
 ## What is closed and what is open
+
+ECO 1 (level `rdc_eco1`, run E02, `runs/e01_eco1.rst`):
+
+- Closed: the loop status flags on F08's database with no base cell moved or removed, 57 cells
+  added against the bound of 57, 682 nets rerouted against the bound of 807, both modes met at
+  SS, TT and FF on the extracted ECO database, and `signoff run signoff/rdc_eco1.toml` ending in
+  SIGNOFF PASS (28 checks) on E02's database.
+- Open: release 1.3. It needs one `make signoff` from a clean checkout that ends in SIGNOFF PASS
+  at both levels with the own checks passing, then `make eco1-handoff-check` and
+  `signoff run signoff/rdc_eco1.toml --release`; that run has not been made. E02 ran `make eco1`
+  from the patched copy's synthesis on a clean rebuild of F08's database, not as part of one
+  `make signoff`.
+- Open: the bench samples a bridged read at any sclk edge of a window of about 22 to 27 edges,
+  as the interface leaves it, so a flag copy or clear one or two edges late would not show
+  through reads; the flags' timing against the set load is checked only through that window.
+- Open: five hand-made mutants of the new logic survive the bench, each without an effect at the
+  ports that the interface defines: `det_valid` dropped from the full-scale set (`det_sample` is
+  0 whenever `det_valid` is 0), `accept`, `register_ok` or the reset dropped from the read
+  condition (the OR already sits in a branch that has them), and the write term dropped (it
+  shows only on `ahb_hrdata` in a write response to 0x114, which the interface does not
+  define). Sign-off's mutant draw holds none in the new logic.
 
 Closed in H01 (hand-off views of F08, no database changed):
 
@@ -130,6 +153,46 @@ Open:
   u_coef_store 5,199, u_slicer 2,793, u_timing_loop 1,762, u_capture 1,263, the other eight units
   54 to 923 each.
 
+## ECO 1: loop status flags (level `rdc_eco1`)
+
+LOOP_STATUS[27:24] now tell firmware whether the timing loop hit a bound (TIMING_SAT) or the
+equalizer output reached full scale (EQ_FULL_SCALE) in the running sector, with copies of both
+for the sector before (`doc/interface.rst` in the patched copy, "Loop status flags"). The change
+is a functional ECO on F08's signed-off database: `rtl/` and `tb/` stay frozen, and
+`eco/loop_status.patch` holds the RTL, model, cases, bench and document changes, which
+`make eco-src` applies to a copy in `build/eco/src`. `make eco1` takes F08's `final.odb` through
+the stages of `flow/eco1.mk`: the patched copy's synthesis, the cells of the difference copied
+from it and placed beside their loads, the new flops on their nearest tree leaves and scan
+chains, the route of the changed nets, extraction, hold check and timing of both modes at SS,
+TT and FF, fill, GDS and the trunk report. `signoff/rdc_eco1.toml` signs the ECO off with the
+locked limits, the base's modes and exceptions, a `[frozen]` table on F08's `final.odb` and the
+bounds on cells added and nets rerouted that the patched copy's specification derives.
+
+Figures of run E02 (`runs/e01_eco1.rst`), made on a clean rebuild of F08's database (equal byte
+for byte to F08's) at commit 8fccafd's scripts:
+
+| figure | F08 (`rdc`) | E02 (`rdc_eco1`) |
+|---|---|---|
+| setup, func (SS / TT / FF) | +8.6 / +218.6 / +267.6 ps | +2.8 / +218.4 / +267.5 ps |
+| hold, func (SS / TT / FF) | +23.8 / +12.0 / +5.9 ps | +24.1 / +12.0 / +5.8 ps |
+| hold, shift (SS / TT / FF) | +15.9 / +10.3 / +5.6 ps | +15.8 / +9.7 / +5.3 ps |
+| sclk insertion, skew (trunk report) | 342.8 ps, 71.5 ps | 342.8 ps, 71.3 ps |
+| trunk latency, gate spread | 125.5 ps, 5.8 ps | 125.6 ps, 5.8 ps |
+| port registers from the mean arrival | 12.2 ps | 12.1 ps |
+| static IR drop (VDD) | 2.451% | 2.451% |
+| cells added, removed, moved (bound) | | 57 (57), 0 (0), 0 (0) |
+| nets rerouted (bound) | | 682 (807) |
+| placed cells | 37,078 | 37,135 |
+| scan | 8 chains of 446 to 447 | chains 4 and 5 at 449, the rest as F08; shift simulation passes |
+| own checks | pass | four-state reset, SLVT share (0%), shift simulation, idle power (6.93%), wake (at most 2.043 cycles), trunk report: all pass (`make eco1-checks`) |
+| hand-off views read back | release 1.2's rules, all rows pass | `make eco1-handoff-check`: layout, late and early models at SS and FF (none optimistic, at most 0.001 ps pessimistic), trunk report and headers pass |
+| sign-off | SIGNOFF PASS (28 checks) | SIGNOFF PASS at `rdc_eco1` (28 checks), `lock` not applicable in the build's clone |
+
+The first ECO run (E01) reached GDS with no router marker, but its 57 new nets had no wires:
+the incremental global router had given them no guides, and an unrouted net leaves no marker.
+Sign-off failed it on routing, LVS and parasitics. The route stage now makes each changed net
+again inside the incremental window and stops on any net without wires.
+
 ## Release 1.2
 
 Release 1.2 is commit 8a2feae (tag `v1.2`): the F08 build of release 1.1 with new timing
@@ -179,14 +242,16 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model cases up to date, sign-off of lock, design, bench, coverage and mutants, the probe bench, the flow through placement with its failure checks and the floorplan check, `signoff run --early` on the placed database, the four-state reset run, the SLVT share, and scan stitching with its shift simulation |
-| `make signoff` | everything from a clean checkout: the flow to GDS, the timing views of each mode and corner, `signoff run signoff/rdc.toml`, and the project's own checks on the final design (`final-checks`); fails if any part fails |
+| `make ci` | the test command: model cases up to date, sign-off of lock, design, bench, coverage and mutants, the probe bench, the flow through placement with its failure checks and the floorplan check, `signoff run --early` on the placed database, the four-state reset run, the SLVT share, scan stitching with its shift simulation, and for ECO 1 the patched copy's cases, bench, coverage and mutants and `signoff run --early` on its synthesis |
+| `make signoff` | everything from a clean checkout: the flow to GDS, the timing views of each mode and corner, `signoff run signoff/rdc.toml`, and the project's own checks on the final design (`final-checks`), then ECO 1 to GDS, `signoff run signoff/rdc_eco1.toml` and the own checks on its database (`eco1-checks`); fails if any part fails |
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` (the clock stage is followed by `cts_tclk` and `cts_shift`, the routed repair `eco`, in func, by `eco_shift` in shift and by `eco_hold_shift` and `eco_hold`, which take the last hold misses on extracted parasitics) |
 | `make final-report`, `picture`, `handoff`, `handoff-check` | timing of the routed design per mode and corner, the layout picture, the hand-off views (GDS, LEF, late and early Liberty for SS and FF, netlist, SPEF, SDC of both modes, trunk report) in `build/handoff/`, and their read-back |
 | `make trunk-report` | the trunk and tree budgets after the clock stage; `build/flow/trunk_report_final.txt` is the same on the routed design |
 | `make final-checks` | the own checks: four-state reset run, SLVT share, shift simulation of the final netlist, idle power, wake on the netlist, trunk report |
 | `make reset-sim`, `slvt`, `scan-sim` | the four-state reset run, the SLVT share and the shift simulation at placement, as CI runs them |
 | `make bench`, `mutants`, `probes`, `wake`, `cases` | sign-off's bench and mutant groups, the probe bench (gated clocks and SRAM enables watched inside the design), wake on the RTL, and the model's cases |
+| `make eco-src`, `eco1`, `eco1-checks`, `eco1-handoff`, `eco1-handoff-check` | ECO 1: the patched copy in `build/eco/src`, the ECO's stages to `build/eco/flow/final.gds` (with `eco1-synth`, `eco1-cells`, `eco1-clock-scan`, `eco1-route` and the later stages one by one), the own checks on the ECO's database, and its hand-off views in `build/eco/handoff/` with their read-back |
+| `make eco-mutants`, `eco-early` | the patched copy's cases, lock, design, bench, coverage and mutants at level `rdc_eco1`, and `signoff run --early` on its synthesis (both in CI) |
 | `make hold-classes`, `unit-cells` | hold misses of a stage's database sorted by what the two clocks share, and cells per unit from a synthesis that keeps the units |
 
 Each flow stage saves a database and reruns only when the content of its inputs changes.
