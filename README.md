@@ -168,8 +168,9 @@ TT and FF, fill, GDS and the trunk report. `signoff/rdc_eco1.toml` signs the ECO
 locked limits, the base's modes and exceptions, a `[frozen]` table on F08's `final.odb` and the
 bounds on cells added and nets rerouted that the patched copy's specification derives.
 
-Figures of run E02 (`runs/e01_eco1.rst`), made on a clean rebuild of F08's database (equal byte
-for byte to F08's) at commit 8fccafd's scripts:
+Figures of run E02 (`runs/e01_eco1.rst`): `make eco1` with the stages of commit 8fccafd on a
+clean rebuild of F08's database (equal byte for byte to F08's), signed off with the
+configuration and patch of commit 5cb6993:
 
 | figure | F08 (`rdc`) | E02 (`rdc_eco1`) |
 |---|---|---|
