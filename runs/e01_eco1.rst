@@ -187,7 +187,9 @@ With the new nets extracted, the worst func path at SS is the read path that the
 ``capture_word[1]`` to ``s_rsp_rdata[25]`` at +2.8 ps; F08's worst, in the FIR's third stage,
 stays at +8.6 ps. ``signoff run signoff/rdc_eco1.toml --record`` ended in
 ``SIGNOFF PASS rdc_eco1: 28 passed`` (``lock`` not applicable in the build's clone, which has no
-lock folder beside it). ``make eco1-checks`` passed every own check on the ECO database: the
+lock folder beside it), and ``signoff run signoff/rdc_eco1.toml --release`` on the same build at
+commit 5cb6993 ended in ``SIGNOFF PASS rdc_eco1: 29 passed``, the record compared with
+``runs/signoff.csv``. ``make eco1-checks`` passed every own check on the ECO database: the
 four-state reset run on the patched synthesis, SLVT share 0%, the shift simulation through all
 eight chains (3,578 scan flops, 705 tclk cycles), idle power at 6.93% of full load (F08 6.92%),
 wake at 1.992 to 2.043 cycles, and the trunk report. ``make eco1-handoff-check`` read the ECO's

@@ -187,7 +187,7 @@ configuration and patch of commit 5cb6993:
 | scan | 8 chains of 446 to 447 | chains 4 and 5 at 449, the rest as F08; shift simulation passes |
 | own checks | pass | four-state reset, SLVT share (0%), shift simulation, idle power (6.93%), wake (at most 2.043 cycles), trunk report: all pass (`make eco1-checks`) |
 | hand-off views read back | release 1.2's rules, all rows pass | `make eco1-handoff-check`: layout, late and early models at SS and FF (none optimistic, at most 0.001 ps pessimistic), trunk report and headers pass |
-| sign-off | SIGNOFF PASS (28 checks) | SIGNOFF PASS at `rdc_eco1` (28 checks), `lock` not applicable in the build's clone |
+| sign-off | SIGNOFF PASS (28 checks) | SIGNOFF PASS at `rdc_eco1` (28 checks, `--record`), and with `--release` at commit 5cb6993 (29 checks, the record compared); `lock` not applicable in the build's clone |
 
 The first ECO run (E01) reached GDS with no router marker, but its 57 new nets had no wires:
 the incremental global router had given them no guides, and an unrouted net leaves no marker.
