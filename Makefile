@@ -95,7 +95,7 @@ signoff:
 # by the base's rules on the ECO's folder
 ECO1_MADE = -o $(ECO1_DIR)/final.odb -o $(ECO1_DIR)/final.gds -o $(ECO1_DIR)/trunk_report_final.txt -o $(ECO1_DIR)/synth.v
 
-.PHONY: eco1-checks eco1-handoff eco1-handoff-check
+.PHONY: eco1-checks eco1-handoff eco1-handoff-check eco1-picture
 eco1-checks: $(ECO1_DIR)/final.odb $(ECO1_DIR)/trunk_report_final.txt
 	$(MAKE) -k final-checks FLOW_DIR=$(ECO1_DIR) CHECKS_DIR=$(BUILD)/checks/eco1 RESET_SIM_NETLIST=$(ECO1_DIR)/synth.v \
 	  $(ECO1_MADE)
@@ -105,6 +105,10 @@ eco1-handoff: $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.gds $(ECO1_DIR)/trunk_repo
 
 eco1-handoff-check: eco1-handoff
 	$(MAKE) handoff-check FLOW_DIR=$(ECO1_DIR) HANDOFF_DIR=$(BUILD)/eco/handoff $(ECO1_MADE)
+
+eco1-picture: $(ECO1_DIR)/final.odb
+	$(MAKE) picture FLOW_DIR=$(ECO1_DIR) PICTURE_OUT=$(ECO1_DIR)/final.png PICTURE_ECO_CELLS=$(ECO1_DIR)/cells.txt \
+	  PICTURE_ECO_NETS=$(ECO1_DIR)/final_nets.txt $(ECO1_MADE)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

@@ -277,13 +277,17 @@ $(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc
 
 # Picture of the routed design
 # make picture PICTURE_OUT=build/picture/final.png
+# An ECO's picture also marks the cells and nets that its lists name.
 PICTURE_OUT ?= $(FLOW_DIR)/final.png
+PICTURE_ECO_CELLS ?=
+PICTURE_ECO_NETS ?=
 
 .PHONY: picture
 picture: $(PICTURE_OUT)
 
-$(PICTURE_OUT): $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py
-	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) PICTURE_OUT=$@ $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/picture.py \
+$(PICTURE_OUT): $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py $(PICTURE_ECO_CELLS) $(PICTURE_ECO_NETS)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) PICTURE_OUT=$@ PICTURE_ECO_CELLS=$(PICTURE_ECO_CELLS) \
+	  PICTURE_ECO_NETS=$(PICTURE_ECO_NETS) $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/picture.py \
 	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # Hold misses sorted by clock structure, on any stage's database

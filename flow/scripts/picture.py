@@ -13,6 +13,8 @@ from klayout import QtCore, QtGui
 env = os.environ
 source_odb = f"{env['FLOW_OUT']}/final.odb"
 target_png = env.get("PICTURE_OUT", f"{env['FLOW_OUT']}/final.png")
+eco_cells_file = env.get("PICTURE_ECO_CELLS", "")
+eco_nets_file = env.get("PICTURE_ECO_NETS", "")
 
 MACROS = [f"u_coef_store.u_sram_c{index}" for index in range(6)] + ["u_capture.u_sram_p0", "u_capture.u_sram_p1"]
 GATES = [f"u_clocking.u_gate_{name}" for name in ("fir", "loops", "adapt", "capture", "coef")]
@@ -33,6 +35,9 @@ BUFFER_COLOR = "#1d9a6c"
 MACRO_FILL = "#dbe7f4"
 MACRO_EDGE = "#2c5a88"
 PIN_COLOR = "#505050"
+ECO_NEW_COLOR = "#b0179e"
+ECO_CHANGED_COLOR = "#6a3fc0"
+ECO_MOVED_COLOR = "#7fa7c9"
 
 
 def fail(message):
@@ -234,6 +239,71 @@ painter.setPen(pen(INK, 1.6))
 painter.setBrush(QtCore.Qt.NoBrush)
 painter.drawRect(die_box)
 
+# ECO overlay
+# The ECO's stages list the cells they placed and every net whose wiring
+# they changed. Moved nets kept their pins; changed nets gained or lost one.
+eco_cells = []
+eco_nets = {"new": [], "changed": [], "moved": []}
+if eco_cells_file or eco_nets_file:
+    for name in (eco_cells_file, eco_nets_file):
+        if not os.path.isfile(name):
+            fail(f"no ECO list {name}")
+    for line in open(eco_cells_file):
+        match = re.match(r"placed (\S+) \((\S+)\) at ", line)
+        if match:
+            inst = block.findInst(match.group(1))
+            if inst is None:
+                fail(f"ECO cell {match.group(1)} not in {source_odb}")
+            eco_cells.append((inst, match.group(2).startswith("SDFH")))
+    for line in open(eco_nets_file):
+        match = re.match(r"(new|changed|moved) (signal|clock) (\S+)$", line.strip())
+        if match:
+            net = block.findNet(match.group(3))
+            if net is None:
+                fail(f"ECO net {match.group(3)} not in {source_odb}")
+            eco_nets[match.group(1)].append(net)
+    if not eco_cells or not eco_nets["new"]:
+        fail(f"no placed cell or new net in {eco_cells_file} and {eco_nets_file}")
+
+
+def draw_wire(net):
+    wire = net.getWire()
+    if wire is None:
+        return 0
+    segments = 0
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                continue
+            x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+            if x1 - x0 >= y1 - y0:
+                painter.drawLine(QtCore.QLineF(px(x0), py((y0 + y1) / 2), px(x1), py((y0 + y1) / 2)))
+            else:
+                painter.drawLine(QtCore.QLineF(px((x0 + x1) / 2), py(y0), px((x0 + x1) / 2), py(y1)))
+            segments += 1
+    return segments
+
+
+unrouted = []
+for kind, ink, width in (("moved", ECO_MOVED_COLOR, 0.9), ("changed", ECO_CHANGED_COLOR, 1.3), ("new", ECO_NEW_COLOR, 1.6)):
+    painter.setPen(pen(ink, width))
+    for net in eco_nets[kind]:
+        if draw_wire(net) == 0:
+            unrouted.append(net.getName())
+if unrouted:
+    print(f"picture: ECO nets without wires: {' '.join(unrouted)}")
+painter.setPen(pen("#202020", 0.8))
+for inst, flop in eco_cells:
+    painter.setBrush(QtGui.QBrush(color(ECO_NEW_COLOR if flop else "#ffffff")))
+    size = 7 if flop else 4
+    point = center(inst)
+    painter.drawEllipse(point, size / 2, size / 2)
+
 # sclk trunk
 # Routed segments are drawn along their centre lines at a fixed width, far
 # wider than the wires, and an unrouted net falls back to straight lines.
@@ -270,7 +340,7 @@ for net in trunk_nets:
         painter.setPen(pen(TRUNK_COLOR, 2.6))
 
 # Title
-title = (f"{block.getName()} routed floorplan, die {block.dbuToMicrons(die.dx()):.2f} x "
+title = (f"{block.getName()} routed floorplan{', ECO cells and rerouted nets' if eco_cells else ''}, die {block.dbuToMicrons(die.dx()):.2f} x "
          f"{block.dbuToMicrons(die.dy()):.2f} um")
 draw_text(title, font(13, True), QtCore.QRectF(LEFT - 2, 8, text_box(title, font(13, True)).width, 18), INK, halo=False)
 
@@ -413,6 +483,14 @@ entries = [
     ("trunk", "sclk trunk, routed"),
     ("density", "standard-cell density"),
 ]
+if eco_cells:
+    entries += [
+        ("eco_flop", f"ECO flop ({sum(flop for _, flop in eco_cells)})"),
+        ("eco_gate", f"ECO gate ({sum(not flop for _, flop in eco_cells)})"),
+        ("eco_new", f"new net ({len(eco_nets['new'])})"),
+        ("eco_changed", f"net with changed pins ({len(eco_nets['changed'])})"),
+        ("eco_moved", f"net rerouted, same pins ({len(eco_nets['moved'])})"),
+    ]
 for kind, text in entries:
     width = 20 + text_box(text, legend_face).width + 16
     if x + width > WIDTH - 8:
@@ -426,6 +504,14 @@ for kind, text in entries:
     elif kind == "trunk":
         painter.setPen(pen(TRUNK_COLOR, 2.6))
         painter.drawLine(QtCore.QLineF(x, row + 8, x + 14, row + 8))
+    elif kind in ("eco_new", "eco_changed", "eco_moved"):
+        ink = {"eco_new": ECO_NEW_COLOR, "eco_changed": ECO_CHANGED_COLOR, "eco_moved": ECO_MOVED_COLOR}[kind]
+        painter.setPen(pen(ink, 2.0))
+        painter.drawLine(QtCore.QLineF(x, row + 8, x + 14, row + 8))
+    elif kind in ("eco_flop", "eco_gate"):
+        painter.setPen(pen("#202020", 0.8))
+        painter.setBrush(QtGui.QBrush(color(ECO_NEW_COLOR if kind == "eco_flop" else "#ffffff")))
+        painter.drawEllipse(middle, 3.5 if kind == "eco_flop" else 2.5, 3.5 if kind == "eco_flop" else 2.5)
     elif kind == "density":
         painter.setPen(QtCore.Qt.NoPen)
         for index in range(4):
@@ -444,4 +530,5 @@ draw_text(note, font(10), QtCore.QRectF(LEFT, row + 20, WIDTH - LEFT - 8, 16), "
 painter.end()
 if not image.save(target_png, "PNG"):
     fail(f"could not write {target_png}")
-print(f"picture: {target_png}, {WIDTH} x {height} px, {len(trunk_nets)} trunk nets, {len(trunk_buffers)} trunk buffers")
+print(f"picture: {target_png}, {WIDTH} x {height} px, {len(trunk_nets)} trunk nets, {len(trunk_buffers)} trunk buffers"
+      + (f", {len(eco_cells)} ECO cells, {sum(len(nets) for nets in eco_nets.values())} ECO nets" if eco_cells else ""))
