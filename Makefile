@@ -51,7 +51,7 @@ ECO_PATCH := eco/loop_status.patch
 ECO_SIGNOFF_CONFIG := signoff/rdc_eco1.toml
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/* model/*.py) $(shell find tests doc -type f 2>/dev/null)
 
-.PHONY: eco-src eco-mutants eco-early
+.PHONY: eco-src eco-mutants eco-probes eco-early
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -72,11 +72,16 @@ eco-mutants: $(ECO_SRC)/design.json
 	python3 $(ECO_SRC)/model/gen_cases.py --check
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_mutants
 
+# The copy's probe bench on the copy's RTL, with the loop status flags
+# compared with the model at every sclk edge of a playback
+eco-probes: $(ECO_SRC)/design.json
+	PROBE_OUT=$(BUILD)/eco/probes bash $(ECO_SRC)/tb/run_probes.sh
+
 eco-early: $(ECO1_DIR)/synth.v
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO1_DIR)/synth.v --out $(BUILD)/signoff/eco1_early
 
 # What CI runs on every landing
-ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim eco-mutants eco-early
+ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim eco-mutants eco-probes eco-early
 
 # Full sign-off from the sources: the layout to GDS, the timing views of the
 # flow, the sign-off command and the project's own checks. Every part runs,

@@ -22,3 +22,7 @@ A patch is written from an edited checkout by ``scripts/eco_patch.sh``, which al
 copy's design description and the bench's case folder to ``build/eco/src``. The case files in
 the patch come from the copy's ``model/gen_cases.py``, and ``make eco-mutants`` checks that they
 still agree with it.
+
+``make eco-probes`` runs the copy's probe bench on the copy's RTL. Besides the base's probes, it
+compares the four flag registers with the cases' ``status.hex`` at every sclk edge of a playback,
+which the sign-off bench can only sample through LOOP_STATUS reads.
