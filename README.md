@@ -70,9 +70,17 @@ ECO 1 (level `rdc_eco1`, run E02, `runs/e01_eco1.rst`):
   `signoff run signoff/rdc_eco1.toml --release`; that run has not been made. E02 ran `make eco1`
   from the patched copy's synthesis on a clean rebuild of F08's database, not as part of one
   `make signoff`.
-- Open: the bench samples a bridged read at any sclk edge of a window of about 22 to 27 edges,
-  as the interface leaves it, so a flag copy or clear one or two edges late would not show
-  through reads; the flags' timing against the set load is checked only through that window.
+- Closed: the sign-off bench samples a bridged read at any sclk edge of a window of about 22 to
+  27 edges, as the interface leaves it, so a flag copy, clear or set one or two edges off would
+  not show through reads. The patched copy's probe bench (`make eco-probes`, in CI) compares the
+  four flag registers with the model's cases at every sclk edge of a playback, 29,400 edges over
+  the nine runs that play a case, and fails on a copy to the LAST_ bits, a clear or a set one edge
+  late on either flag pair, and on the copy dropped. It looks inside the design, so it runs on
+  the RTL only.
+- Open: a flag whose set beats the set load's clear on one edge passes the probe and the bench
+  (both flag pairs). The cases never put a valid update on a set-load edge, which the interface's
+  sector sequence rules out (the last set comes at j+10, the next load at j+20 at the earliest);
+  no proof of that was run.
 - Open: five hand-made mutants of the new logic survive the bench, each without an effect at the
   ports that the interface defines: `det_valid` dropped from the full-scale set (`det_sample` is
   0 whenever `det_valid` is 0), `accept`, `register_ok` or the reset dropped from the read
@@ -243,7 +251,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model cases up to date, sign-off of lock, design, bench, coverage and mutants, the probe bench, the flow through placement with its failure checks and the floorplan check, `signoff run --early` on the placed database, the four-state reset run, the SLVT share, scan stitching with its shift simulation, and for ECO 1 the patched copy's cases, bench, coverage and mutants and `signoff run --early` on its synthesis |
+| `make ci` | the test command: model cases up to date, sign-off of lock, design, bench, coverage and mutants, the probe bench, the flow through placement with its failure checks and the floorplan check, `signoff run --early` on the placed database, the four-state reset run, the SLVT share, scan stitching with its shift simulation, and for ECO 1 the patched copy's cases, bench, coverage and mutants, its probe bench and `signoff run --early` on its synthesis |
 | `make signoff` | everything from a clean checkout: the flow to GDS, the timing views of each mode and corner, `signoff run signoff/rdc.toml`, and the project's own checks on the final design (`final-checks`), then ECO 1 to GDS, `signoff run signoff/rdc_eco1.toml` and the own checks on its database (`eco1-checks`); fails if any part fails |
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` (the clock stage is followed by `cts_tclk` and `cts_shift`, the routed repair `eco`, in func, by `eco_shift` in shift and by `eco_hold_shift` and `eco_hold`, which take the last hold misses on extracted parasitics) |
 | `make final-report`, `picture`, `handoff`, `handoff-check` | timing of the routed design per mode and corner, the layout picture, the hand-off views (GDS, LEF, late and early Liberty for SS and FF, netlist, SPEF, SDC of both modes, trunk report) in `build/handoff/`, and their read-back |
@@ -252,7 +260,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make reset-sim`, `slvt`, `scan-sim` | the four-state reset run, the SLVT share and the shift simulation at placement, as CI runs them |
 | `make bench`, `mutants`, `probes`, `wake`, `cases` | sign-off's bench and mutant groups, the probe bench (gated clocks and SRAM enables watched inside the design), wake on the RTL, and the model's cases |
 | `make eco-src`, `eco1`, `eco1-checks`, `eco1-handoff`, `eco1-handoff-check` | ECO 1: the patched copy in `build/eco/src`, the ECO's stages to `build/eco/flow/final.gds` (with `eco1-synth`, `eco1-cells`, `eco1-clock-scan`, `eco1-route` and the later stages one by one), the own checks on the ECO's database, and its hand-off views in `build/eco/handoff/` with their read-back |
-| `make eco-mutants`, `eco-early` | the patched copy's cases, lock, design, bench, coverage and mutants at level `rdc_eco1`, and `signoff run --early` on its synthesis (both in CI) |
+| `make eco-mutants`, `eco-probes`, `eco-early` | the patched copy's cases, lock, design, bench, coverage and mutants at level `rdc_eco1`, its probe bench with the loop status flags compared with the model at every sclk edge, and `signoff run --early` on its synthesis (all in CI) |
+| `make eco1-picture` | the routed picture of the ECO's database with its placed cells and the nets whose wiring it changed |
 | `make hold-classes`, `unit-cells` | hold misses of a stage's database sorted by what the two clocks share, and cells per unit from a synthesis that keeps the units |
 
 Each flow stage saves a database and reruns only when the content of its inputs changes.
