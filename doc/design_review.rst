@@ -194,7 +194,9 @@ in ``runs/``.
        SECTOR_COUNT read before and after tells which pair to use (interface, "Loop status
        flags").
      - bench ``loop_flags`` on the ECO's patched copy: back-to-back sectors at the least gap,
-       a saturating sector N, reads straddling the next load paired by SECTOR_COUNT
+       a saturating sector N, reads straddling the next load paired by SECTOR_COUNT; the
+       copy's probe bench (``make eco-probes``) compares the flags and their copies with the
+       model at every sclk edge
    * - E3
      - TIMING_SAT from the clamp inside the integrator's adder has no named net in the
        netlist, so an ECO that copies fan-in cones from registers copies the 20-bit adder and
