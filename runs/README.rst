@@ -292,6 +292,17 @@ deck in a sign-off run.
      - 0
      - 57 cells added, 0 moved or removed, 682 nets rerouted; 37,135 placed
      - 2.451% (VDD)
+   * - :doc:`r13_release`
+     - release 1.3: ``make signoff`` from a clean clone of commit 3ae12f7
+     - both levels to GDS, SIGNOFF PASS at ``rdc`` and ``rdc_eco1`` (also with ``--release``), own
+       checks and the ECO's hand-off read-back passing; both databases equal to F08's and E02's
+     - +8.6 ps (``rdc``), +2.8 ps (``rdc_eco1``)
+     - 0
+     - +5.6 ps and +5.3 ps (FF, shift)
+     - not run
+     - 0
+     - as F08 and E02
+     - 2.451% (VDD)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -59,17 +59,17 @@ and the IR drop are estimates.
 
 ## What is closed and what is open
 
-ECO 1 (level `rdc_eco1`, run E02, `runs/e01_eco1.rst`):
+ECO 1 (level `rdc_eco1`, runs E02 and R13, `runs/e01_eco1.rst` and `runs/r13_release.rst`):
 
 - Closed: the loop status flags on F08's database with no base cell moved or removed, 57 cells
   added against the bound of 57, 682 nets rerouted against the bound of 807, both modes met at
   SS, TT and FF on the extracted ECO database, and `signoff run signoff/rdc_eco1.toml` ending in
-  SIGNOFF PASS (28 checks) on E02's database.
-- Open: release 1.3. It needs one `make signoff` from a clean checkout that ends in SIGNOFF PASS
-  at both levels with the own checks passing, then `make eco1-handoff-check` and
-  `signoff run signoff/rdc_eco1.toml --release`; that run has not been made. E02 ran `make eco1`
-  from the patched copy's synthesis on a clean rebuild of F08's database, not as part of one
-  `make signoff`.
+  SIGNOFF PASS on E02's database.
+- Closed: release 1.3 (run R13). One `make signoff` from a clean clone of commit 3ae12f7 rebuilt
+  F08's and E02's databases byte for byte and ended in SIGNOFF PASS at `rdc` (29 checks) and
+  at `rdc_eco1` (30 checks), with the own checks passing on both. On that build
+  `make eco1-handoff-check` passed every row, and `signoff run --release` ended in SIGNOFF PASS
+  at both levels.
 - Closed: the sign-off bench samples a bridged read at any sclk edge of a window of about 22 to
   27 edges, as the interface leaves it, so a flag copy, clear or set one or two edges off would
   not show through reads. The patched copy's probe bench (`make eco-probes`, in CI) compares the
@@ -176,11 +176,14 @@ TT and FF, fill, GDS and the trunk report. `signoff/rdc_eco1.toml` signs the ECO
 locked limits, the base's modes and exceptions, a `[frozen]` table on F08's `final.odb` and the
 bounds on cells added and nets rerouted that the patched copy's specification derives.
 
+![routed rdc_eco1, run R13: the 57 cells that ECO 1 placed and the nets whose wiring it changed, over the floorplan and the sclk trunk](runs/eco1_route.png)
+
 Figures of run E02 (`runs/e01_eco1.rst`): `make eco1` with the stages of commit 8fccafd on a
 clean rebuild of F08's database (equal byte for byte to F08's), signed off with the
-configuration and patch of commit 5cb6993:
+configuration and patch of commit 5cb6993. Run R13, release 1.3's `make signoff` from a clean
+clone of commit 3ae12f7, made both databases again byte for byte, so its figures are the same:
 
-| figure | F08 (`rdc`) | E02 (`rdc_eco1`) |
+| figure | F08 (`rdc`) | E02 and R13 (`rdc_eco1`) |
 |---|---|---|
 | setup, func (SS / TT / FF) | +8.6 / +218.6 / +267.6 ps | +2.8 / +218.4 / +267.5 ps |
 | hold, func (SS / TT / FF) | +23.8 / +12.0 / +5.9 ps | +24.1 / +12.0 / +5.8 ps |
@@ -195,12 +198,28 @@ configuration and patch of commit 5cb6993:
 | scan | 8 chains of 446 to 447 | chains 4 and 5 at 449, the rest as F08; shift simulation passes |
 | own checks | pass | four-state reset, SLVT share (0%), shift simulation, idle power (6.93%), wake (at most 2.043 cycles), trunk report: all pass (`make eco1-checks`) |
 | hand-off views read back | release 1.2's rules, all rows pass | `make eco1-handoff-check`: layout, late and early models at SS and FF (none optimistic, at most 0.001 ps pessimistic), trunk report and headers pass |
-| sign-off | SIGNOFF PASS (28 checks) | SIGNOFF PASS at `rdc_eco1` (28 checks, `--record`), and with `--release` at commit 5cb6993 (29 checks, the record compared); `lock` not applicable in the build's clone |
+| sign-off | SIGNOFF PASS (28 checks in F08; 29 in R13 and with `--release`, the lock compared) | E02: SIGNOFF PASS at `rdc_eco1` (28 checks, `--record`), and with `--release` at commit 5cb6993 (29 checks, the record compared); R13: SIGNOFF PASS (30 checks, lock and record compared), and with `--release` at commit 3ae12f7 |
 
 The first ECO run (E01) reached GDS with no router marker, but its 57 new nets had no wires:
 the incremental global router had given them no guides, and an unrouted net leaves no marker.
 Sign-off failed it on routing, LVS and parasitics. The route stage now makes each changed net
 again inside the incremental window and stops on any net without wires.
+
+## Release 1.3
+
+Release 1.3 is commit 3ae12f7 (tag `v1.3`): F08's layout with ECO 1, the loop status flags, at
+level `rdc_eco1`. Run R13 (`runs/r13_release.rst`) made it with one `make signoff` from a clean
+clone of that commit and an empty build folder in 2 hours 48 minutes. Both levels ended in
+SIGNOFF PASS (`rdc` 29 checks, `rdc_eco1` 30 checks) with the own checks passing on both
+databases, and `signoff run --release` on that build at the release commit ended in SIGNOFF
+PASS at both levels. The ECO's hand-off views (`make eco1-handoff`, in `build/eco/handoff/`) are
+those of release 1.2 made from the ECO's database, and `make eco1-handoff-check` passed every
+row. The ECO added 57 cells (4 scan flops, 45 gates, 8 inverters), moved or removed none, and
+rerouted 682 nets. Its `final.odb` (build `66037b1c3ee2`) equals E02's byte for byte.
+
+Later commits add the flag probe (`make eco-probes`) and the ECO's picture. They change the
+bench of the patched copy and the picture script, not the RTL, the flow or the sign-off
+configuration.
 
 ## Release 1.2
 
