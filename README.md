@@ -17,8 +17,9 @@ target below is met and every own check passes. Releases 1.1 and 1.2 are built f
 below); release 1.2 hands off late and early timing models that the read-back finds never
 optimistic against the flat routed design (run H01). Release 1.0, from the earlier run F05, was
 not signed off. ECO 1, the loop status flags in LOOP_STATUS[27:24], is a patch and a scripted
-ECO on F08's database; on its run E02 sign-off ends in SIGNOFF PASS at level `rdc_eco1`, and
-release 1.3, which needs both levels from one clean `make signoff`, is not made yet.
+ECO on F08's database. Release 1.3 (commit 3ae12f7, run R13) is one `make signoff` from a clean
+checkout that ends in SIGNOFF PASS at both `rdc` and `rdc_eco1`, with the own checks passing on
+both and the ECO's hand-off views read back.
 
 ## Targets and results
 
