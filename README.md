@@ -219,8 +219,8 @@ row. The ECO added 57 cells (4 scan flops, 45 gates, 8 inverters), moved or remo
 rerouted 682 nets. Its `final.odb` (build `66037b1c3ee2`) equals E02's byte for byte.
 
 Later commits add the flag probe (`make eco-probes`) and the ECO's picture. They change the
-bench of the patched copy and the picture script, not the RTL, the flow or the sign-off
-configuration.
+patched copy's probe bench, the picture script and the test command, not the RTL, the flow's
+stages or the sign-off configuration.
 
 ## Release 1.2
 
