@@ -192,7 +192,7 @@ build::
 
    SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-At the release commit, 766e03c (tag ``v1.1``, records and notes only since 2d3edc4),
+At the release commit, 766e03c (records and notes only since 2d3edc4),
 ``signoff run signoff/rdc.toml --release`` on the clean build::
 
    SIGNOFF PASS rdc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -208,7 +208,7 @@ again inside the incremental window and stops on any net without wires.
 
 ## Release 1.3
 
-Release 1.3 is commit 3ae12f7 (tag `v1.3`): F08's layout with ECO 1, the loop status flags, at
+Release 1.3 is commit 3ae12f7: F08's layout with ECO 1, the loop status flags, at
 level `rdc_eco1`. Run R13 (`runs/r13_release.rst`) made it with one `make signoff` from a clean
 clone of that commit and an empty build folder in 2 hours 48 minutes. Both levels ended in
 SIGNOFF PASS (`rdc` 29 checks, `rdc_eco1` 30 checks) with the own checks passing on both
@@ -224,7 +224,7 @@ stages or the sign-off configuration.
 
 ## Release 1.2
 
-Release 1.2 is commit 8a2feae (tag `v1.2`): the F08 build of release 1.1 with new timing
+Release 1.2 is commit 8a2feae: the F08 build of release 1.1 with new timing
 models, made by `make handoff` and read back by `make handoff-check` (every row passes: layout,
 both corners' late and early models, port timing, trunk report, headers), as run H01 records.
 `signoff run signoff/rdc.toml --release` on that build at the release commit ends in SIGNOFF
@@ -237,7 +237,7 @@ notes say how to read the models.
 
 ## Release 1.1
 
-Release 1.1 is commit 766e03c (tag `v1.1`), whose flow is that of commit ac4f447 and whose
+Release 1.1 is commit 766e03c, whose flow is that of commit ac4f447 and whose
 figures come from run F08 (`runs/f08_full_signoff.rst`). It is **signed off**: on the F08 build,
 `signoff run signoff/rdc.toml` ends in SIGNOFF PASS at `rdc` (28 checks passed), and so does
 `signoff run --release`, whose bars allow no open item, both on the working clone and on the
@@ -248,7 +248,7 @@ tolerance. Those models are optimistic (run H01) and are replaced by release 1.2
 
 ## Release 1.0
 
-Release 1.0 is commit 2338a83 (tag `v1.0`), whose flow is that of commit 3e99f37 and whose
+Release 1.0 is commit 2338a83, whose flow is that of commit 3e99f37 and whose
 figures come from run F05 (`runs/f05_full_release.rst`). It is not signed off: sign-off on the
 F05 build ended in SIGNOFF OPEN with two misses (the tclk run's slew and the insertion budget,
 both closed since), so `signoff run --release` was not run.
