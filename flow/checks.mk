@@ -17,6 +17,10 @@ slvt: $(SLVT_DESIGN)
 FINAL_CHECKS_DIR = $(CHECKS_DIR)/final
 WAKE_LIMIT_CYCLES = 3
 IDLE_LIMIT_PCT = 15
+# A layout with spare cells names them in SCAN_SPARES ("name master used|unused"
+# a line), so that its unused spare flops are held to the spare rules instead
+# of being counted as missing from the chains.
+SCAN_SPARES ?=
 
 .PHONY: final-checks slvt-final scan-sim-final idle-power wake-netlist
 
@@ -27,7 +31,8 @@ slvt-final: $(FLOW_DIR)/final.odb
 
 scan-sim-final: $(FLOW_DIR)/final.odb
 	python3 scripts/scan_shift_sim.py --odb $(FLOW_DIR)/final.odb --chains $(FLOW_DIR)/scan_chains.txt \
-	  --platform $(PLATFORM_DIR) --work $(FINAL_CHECKS_DIR)/scan --tclk-ns $(SCAN_TCLK_NS) --threads $(SCAN_THREADS)
+	  --platform $(PLATFORM_DIR) --work $(FINAL_CHECKS_DIR)/scan --tclk-ns $(SCAN_TCLK_NS) --threads $(SCAN_THREADS) \
+	  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 idle-power: $(FLOW_DIR)/final.odb
 	bash scripts/idle_power.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FINAL_CHECKS_DIR)/power

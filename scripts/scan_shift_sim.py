@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Shift simulation of the stitched rdc scan chains on the kit's cell models.
 # Usage: scripts/scan_shift_sim.py --odb build/flow/scan.odb --chains build/flow/scan_chains.txt
+#          [--spares spares.txt, lines of "name master used|unused"]
 import argparse
 import random
 import re
@@ -20,6 +21,7 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--margin", type=int, default=256, help="shift cycles beyond the longest chain")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--spares", help='spare cells of the database, lines of "name master used|unused"')
 arguments = parser.parse_args()
 
 work = Path(arguments.work)
@@ -54,6 +56,21 @@ for line in Path(arguments.chains).read_text().splitlines():
 if not lengths:
     fail(f"no chains in {arguments.chains}")
 chain_count = max(lengths) + 1
+
+# Spare flops
+# An unused spare shifts nothing, so the chains are checked against the
+# database's flops by name, with the spare rules, before the simulation.
+if arguments.spares:
+    if not arguments.odb or arguments.netlist:
+        fail("--spares checks the database that is simulated, so it takes --odb and no --netlist")
+    result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", "-threads", str(arguments.threads),
+                             str(Path(__file__).with_name("scan_spares.py")), "--odb", arguments.odb,
+                             "--chains", arguments.chains, "--spares", arguments.spares],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=arguments.timeout)
+    (work / "scan_spares.log").write_text(result.stdout)
+    print("\n".join(line for line in result.stdout.splitlines() if not re.match(r"\[\w+ ORD-00(30|39)\]", line)))
+    if result.returncode:
+        fail("the spare rules are not met, the shift is not simulated")
 
 # Netlist
 if arguments.netlist:
@@ -200,7 +217,9 @@ print(f"{'chain':>5} {'flops':>6} {'output':>9} {'result':>6}")
 for chain, length, polarity, verdict, note in results:
     print(f"{chain:>5} {length:>6} {polarity:>9} {verdict:>6} {note}")
 failed = [row for row in results if row[3] != "pass"]
-if sum(lengths.values()) != flop_count:
+if arguments.spares:
+    print(f"scan sim: {flop_count} scan flops matched with the chains and the spare list by name")
+elif sum(lengths.values()) != flop_count:
     failed.append(None)
     print(f"scan sim: the chains hold {sum(lengths.values())} flops, the netlist {flop_count}")
 if listed_latches != latch_count:
