@@ -70,7 +70,7 @@ if arguments.spares:
     (work / "scan_spares.log").write_text(result.stdout)
     print("\n".join(line for line in result.stdout.splitlines() if not re.match(r"\[\w+ ORD-00(30|39)\]", line)))
     if result.returncode:
-        fail("the spare rules are not met, the shift is not simulated")
+        fail("the spare check failed, the shift is not simulated")
 
 # Netlist
 if arguments.netlist:
