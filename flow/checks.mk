@@ -39,3 +39,26 @@ idle-power: $(FLOW_DIR)/final.odb
 
 wake-netlist: $(FLOW_DIR)/final.odb
 	bash scripts/wake_netlist.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FINAL_CHECKS_DIR)/wake
+
+# Spare rules of the shift simulation, run on copies of a final database with
+# one spare island: a good one, broken ones and broken spare lists. Each case
+# must end as cases.txt expects and print the line given there. The six
+# copies take about 120 MB each.
+SPARE_PROBE_ODB ?= $(FLOW_DIR)/final.odb
+SPARE_PROBE_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SPARE_PROBE_DIR ?= $(CHECKS_DIR)/spare_probe
+
+.PHONY: scan-spare-probe
+
+scan-spare-probe: $(SPARE_PROBE_ODB)
+	openroad -python -no_splash -exit -threads $(SCAN_THREADS) scripts/spare_list_probe.py --odb $(SPARE_PROBE_ODB) \
+	  --chains $(SPARE_PROBE_CHAINS) --out $(SPARE_PROBE_DIR)
+	@status=0; while read -r name expect database chains spares message; do \
+	  started=$$(date +%s); \
+	  python3 scripts/scan_shift_sim.py --odb $$database --chains $$chains $$([ $$spares = - ] || echo --spares $$spares) \
+	    --platform $(PLATFORM_DIR) --work $(SPARE_PROBE_DIR)/$$name --tclk-ns $(SCAN_TCLK_NS) --threads $(SCAN_THREADS) \
+	    > $(SPARE_PROBE_DIR)/$$name.log 2>&1 && ended=pass || ended=fail; \
+	  grep -qF -- "$$message" $(SPARE_PROBE_DIR)/$$name.log && said=yes || said=no; \
+	  [ $$ended = $$expect ] && [ $$said = yes ] && verdict=ok || { verdict=WRONG; status=1; }; \
+	  echo "spare probe: $$name $$ended, expected $$expect, line found $$said, $$(( $$(date +%s) - started )) s: $$verdict"; \
+	done < $(SPARE_PROBE_DIR)/cases.txt; exit $$status
