@@ -128,6 +128,19 @@ Later checks
    * - the patched copy's ``model/gen_cases.py --check`` (``make eco-mutants``)
      - a copy of ``build/eco/src`` with one line of ``loop_flags/status.hex`` edited
      - ``out of date: .../tests/cases/loop_flags/status.hex``, exit 1
+   * - ``scripts/scan_shift_sim.py --spares`` (``make scan-spare-probe``)
+     - copies of release 1.3's ECO 1 final database with one spare island (two SDFHx1, four
+       gates and a TIELOx1, every input on the tie): in one copy an unused spare's CLK moved to
+       ``clknet_4_0__leaf_clk_capture``, in others its SE moved to a TIEHIx1 or its QN to the
+       island's inverter; the other spare listed as used and left off the chains; the list
+       missing, with a line lacking its master, and naming a cell that is not in the database;
+       the good island run without ``--spares``
+     - ``unused spare spare_0_flop_0 has CLK on clknet_4_0__leaf_clk_capture, driven by
+       clkbuf_4_0__f_clk_capture/Y (BUFx12_ASAP7_75t_L), not by a tie-low cell alone``, the
+       same for SE and ``spare_0_tie_high/H``, ``drives spare_0_flop_0_qn from QN, loaded by
+       spare_0_invx1/A``, ``1 used spares are on no chain``, the three list faults, and ``the
+       chains hold 3578 flops, the netlist 3580``, exit 1 each time. With the CLK rule taken
+       out, the clock case passed the simulation, so the rule alone finds it.
 
 The idle-power run with the enable tied to 1 was made before a last change to the script's
 verdict code; the changed code was then run end to end on two good development netlists, but

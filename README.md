@@ -276,8 +276,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages, each saving its database in `build/flow/` (the clock stage is followed by `cts_tclk` and `cts_shift`, the routed repair `eco`, in func, by `eco_shift` in shift and by `eco_hold_shift` and `eco_hold`, which take the last hold misses on extracted parasitics) |
 | `make final-report`, `picture`, `handoff`, `handoff-check` | timing of the routed design per mode and corner, the layout picture, the hand-off views (GDS, LEF, late and early Liberty for SS and FF, netlist, SPEF, SDC of both modes, trunk report) in `build/handoff/`, and their read-back |
 | `make trunk-report` | the trunk and tree budgets after the clock stage; `build/flow/trunk_report_final.txt` is the same on the routed design |
-| `make final-checks` | the own checks: four-state reset run, SLVT share, shift simulation of the final netlist, idle power, wake on the netlist, trunk report |
+| `make final-checks` | the own checks: four-state reset run, SLVT share, shift simulation of the final netlist (for a layout with spare cells, `SCAN_SPARES` names its spare list, a line `name master used\|unused` per cell), idle power, wake on the netlist, trunk report |
 | `make reset-sim`, `slvt`, `scan-sim` | the four-state reset run, the SLVT share and the shift simulation at placement, as CI runs them |
+| `make scan-spare-probe` | the shift simulation's spare rules on copies of a final database (`SPARE_PROBE_ODB`) with one spare island; the good island and a used spare stitched into a chain must pass, an unused spare flop clocked, enabled or loaded, a used one on no chain, a broken spare list and a run without the list must fail |
 | `make bench`, `mutants`, `probes`, `wake`, `cases` | sign-off's bench and mutant groups, the probe bench (gated clocks and SRAM enables watched inside the design), wake on the RTL, and the model's cases |
 | `make eco-src`, `eco1`, `eco1-checks`, `eco1-handoff`, `eco1-handoff-check` | ECO 1: the patched copy in `build/eco/src`, the ECO's stages to `build/eco/flow/final.gds` (with `eco1-synth`, `eco1-cells`, `eco1-clock-scan`, `eco1-route` and the later stages one by one), the own checks on the ECO's database, and its hand-off views in `build/eco/handoff/` with their read-back |
 | `make eco-mutants`, `eco-probes`, `eco-early` | the patched copy's cases, lock, design, bench, coverage and mutants at level `rdc_eco1`, its probe bench with the loop status flags compared with the model at every sclk edge, and `signoff run --early` on its synthesis (all in CI) |
