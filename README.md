@@ -129,7 +129,8 @@ command, `make ci`.
 | `make signoff` | the flow to GDS, timing views, `signoff run signoff/rdc.toml`, `final-checks`, then `eco1`, `signoff run signoff/rdc_eco1.toml`, `eco1-checks`; fails if any part fails |
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages in `build/flow/` (`cts` is followed by `cts_tclk` and `cts_shift`, the routed repair `eco` by `eco_shift`, `eco_hold_shift` and `eco_hold`) |
 | `make final-report`, `picture`, `handoff`, `handoff-check` | timing per mode and corner, the layout picture, the hand-off views and their read-back |
-| `make trunk-report`, `final-checks` | trunk and tree budgets after the clock stage, and the own checks (four-state reset, SLVT share, shift simulation, idle power, wake, trunk report) |
+| `make trunk-report`, `final-checks` | trunk and tree budgets after the clock stage, and the own checks (four-state reset, SLVT share, shift simulation, idle power, wake, trunk report); on a layout with spare cells, `SCAN_SPARES` names the spare list that the shift simulation takes |
+| `make scan-spare-probe` | the shift simulation's spare rules on copies of a final database (`SPARE_PROBE_ODB`) with one spare island: the good island and a used spare on a chain pass, an unused spare clocked, enabled or loaded, a used one on no chain, a broken list and a run without the list fail |
 | `make reset-sim`, `slvt`, `scan-sim` | the first three own checks at placement |
 | `make bench`, `mutants`, `probes`, `wake`, `cases` | sign-off's bench and mutant groups, the probe bench, wake on the RTL, the model's cases |
 | `make eco-src`, `eco1`, `eco1-checks`, `eco1-handoff`, `eco1-handoff-check` | ECO 1: the patched copy in `build/eco/src`, its stages to GDS (`eco1-synth`, `eco1-cells`, `eco1-clock-scan`, `eco1-route` and on), own checks, hand-off views and read-back |
