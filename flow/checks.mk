@@ -24,28 +24,28 @@ SCAN_SPARES ?=
 
 .PHONY: final-checks slvt-final scan-sim-final idle-power wake-netlist
 
-final-checks: reset-sim slvt-final scan-sim-final idle-power wake-netlist $(FLOW_DIR)/trunk_report_final.txt
+final-checks: reset-sim slvt-final scan-sim-final idle-power wake-netlist $(LEVEL_DIR)/trunk_report_final.txt
 
-slvt-final: $(FLOW_DIR)/final.odb
-	openroad -python -no_splash -exit scripts/slvt_share.py $(FLOW_DIR)/final.odb --limit $(SLVT_LIMIT)
+slvt-final: $(LEVEL_DIR)/final.odb
+	openroad -python -no_splash -exit scripts/slvt_share.py $(LEVEL_DIR)/final.odb --limit $(SLVT_LIMIT)
 
-scan-sim-final: $(FLOW_DIR)/final.odb
-	python3 scripts/scan_shift_sim.py --odb $(FLOW_DIR)/final.odb --chains $(FLOW_DIR)/scan_chains.txt \
+scan-sim-final: $(LEVEL_DIR)/final.odb
+	python3 scripts/scan_shift_sim.py --odb $(LEVEL_DIR)/final.odb --chains $(LEVEL_DIR)/scan_chains.txt \
 	  --platform $(PLATFORM_DIR) --work $(FINAL_CHECKS_DIR)/scan --tclk-ns $(SCAN_TCLK_NS) --threads $(SCAN_THREADS) \
 	  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
-idle-power: $(FLOW_DIR)/final.odb
-	bash scripts/idle_power.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FINAL_CHECKS_DIR)/power
+idle-power: $(LEVEL_DIR)/final.odb
+	bash scripts/idle_power.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/power
 
-wake-netlist: $(FLOW_DIR)/final.odb
-	bash scripts/wake_netlist.sh $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FINAL_CHECKS_DIR)/wake
+wake-netlist: $(LEVEL_DIR)/final.odb
+	bash scripts/wake_netlist.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/wake
 
 # Spare rules of the shift simulation, run on copies of a final database with
 # one spare island: a good one, broken ones and broken spare lists. Each case
 # must end as cases.txt expects and print the line given there. The six
 # copies take about 120 MB each.
-SPARE_PROBE_ODB ?= $(FLOW_DIR)/final.odb
-SPARE_PROBE_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SPARE_PROBE_ODB ?= $(LEVEL_DIR)/final.odb
+SPARE_PROBE_CHAINS ?= $(LEVEL_DIR)/scan_chains.txt
 SPARE_PROBE_DIR ?= $(CHECKS_DIR)/spare_probe
 
 .PHONY: scan-spare-probe

@@ -1,5 +1,5 @@
 # Read-back of the hand-off views, included by the top-level Makefile after flow/checks.mk
-# make handoff-check HANDOFF_DIR=... FLOW_DIR=... READBACK_DIR=...
+# make handoff-check HANDOFF_DIR=... LEVEL_DIR=... READBACK_DIR=...
 
 READBACK_DIR ?= $(HANDOFF_DIR)/readback
 READBACK_THREADS = 4
@@ -23,7 +23,7 @@ HANDOFF_PESSIMISM = 8
 READBACK_LATE ?= $(HANDOFF_DIR)/rdc_CORNER_late.lib
 READBACK_EARLY ?= $(HANDOFF_DIR)/rdc_CORNER_early.lib
 
-READBACK_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) READBACK_DIR=$(READBACK_DIR) \
+READBACK_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(LEVEL_DIR) READBACK_DIR=$(READBACK_DIR) \
   HANDOFF_UNTIMED='$(HANDOFF_UNTIMED)'
 
 .PHONY: handoff-check
@@ -44,7 +44,7 @@ handoff-check:
 $(READBACK_DIR)/layout.txt: FORCE
 	@rm -f $@; mkdir -p $(@D); echo "$@"; $(PYTHON_EXE) scripts/handoff_layout.py --lef $(HANDOFF_DIR)/rdc.lef \
 	  --gds $(HANDOFF_DIR)/rdc.gds --netlist $(HANDOFF_DIR)/rdc.v --tech-lef $(TECH_LEF) \
-	  --layer-file $(FLOW_DIR)/klayout.lyt --cell-lefs '$(CELL_LEFS)' --report $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	  --layer-file $(LEVEL_DIR)/klayout.lyt --cell-lefs '$(CELL_LEFS)' --report $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # Liberty models in a wrapper, read as the late and early libraries, and the
 # port timing of models and flat design
@@ -71,5 +71,5 @@ $(READBACK_DIR)/trunk.txt: FORCE
 	  $(HANDOFF_DIR)/rdc.lef $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 $(READBACK_DIR)/headers.txt: FORCE
-	@rm -f $@; mkdir -p $(@D); echo "$@"; python3 scripts/handoff_headers.py $(HANDOFF_DIR) $(FLOW_DIR)/final.odb $@ \
+	@rm -f $@; mkdir -p $(@D); echo "$@"; python3 scripts/handoff_headers.py $(HANDOFF_DIR) $(LEVEL_DIR)/final.odb $@ \
 	  $(HANDOFF_VIEWS) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }

@@ -230,6 +230,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/klayout.lyt
 
 # Hand-off views: GDS, abstract LEF, slow and fast Liberty models, netlist,
 # parasitics, constraints of both modes and the trunk report
+# The views, the picture and the own checks read LEVEL_DIR, the folder of the
+# level's final database, so that a later level can use them without taking
+# the base flow's own rules for its folder.
+LEVEL_DIR ?= $(FLOW_DIR)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_VIEWS = rdc.gds rdc.v rdc.spef rdc_slow_late.lib rdc_slow_early.lib rdc_fast_late.lib rdc_fast_early.lib \
   rdc_func.sdc rdc_shift.sdc rdc.lef trunk_report.txt
@@ -239,17 +243,17 @@ HANDOFF_MODEL_DIR ?= $(HANDOFF_DIR)_model
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # The copies get a header line naming their generator and build.
-$(HANDOFF_DIR)/rdc.gds: $(FLOW_DIR)/final.gds
-$(HANDOFF_DIR)/rdc.v $(HANDOFF_DIR)/rdc.spef: $(FLOW_DIR)/final.odb
-$(HANDOFF_DIR)/trunk_report.txt: $(FLOW_DIR)/trunk_report_final.txt
+$(HANDOFF_DIR)/rdc.gds: $(LEVEL_DIR)/final.gds
+$(HANDOFF_DIR)/rdc.v $(HANDOFF_DIR)/rdc.spef: $(LEVEL_DIR)/final.odb
+$(HANDOFF_DIR)/trunk_report.txt: $(LEVEL_DIR)/trunk_report_final.txt
 $(addprefix $(HANDOFF_DIR)/,rdc.gds rdc.v rdc.spef trunk_report.txt): $(FLOW_SCRIPTS)/handoff.tcl
-	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_COPY=$(@F) $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl \
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) FLOW_OUT=$(LEVEL_DIR) HANDOFF_DIR=$(@D) HANDOFF_COPY=$(@F) $(OPENROAD) $(FLOW_SCRIPTS)/handoff.tcl \
 	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Liberty models: the writer's tables, the port timing of those tables and of
 # the flat design in the read-back's wrapper, and the late and early models
-$(HANDOFF_MODEL_DIR)/rdc_%_writer.lib: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
-	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(OPENROAD) \
+$(HANDOFF_MODEL_DIR)/rdc_%_writer.lib: $(LEVEL_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) FLOW_OUT=$(LEVEL_DIR) HANDOFF_DIR=$(@D) HANDOFF_CORNER=$* $(OPENROAD) \
 	  $(FLOW_SCRIPTS)/handoff.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(HANDOFF_MODEL_DIR)/timing_writer_%.txt: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib $(HANDOFF_DIR)/rdc.v \
@@ -258,7 +262,7 @@ $(HANDOFF_MODEL_DIR)/timing_writer_%.txt: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib 
 	  READBACK_MODEL_LATE=$< READBACK_MODEL_EARLY=$< READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
 	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-$(HANDOFF_MODEL_DIR)/timing_flat_%.txt: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/rdc_func.sdc scripts/handoff_timing.tcl
+$(HANDOFF_MODEL_DIR)/timing_flat_%.txt: $(LEVEL_DIR)/final.odb $(HANDOFF_DIR)/rdc_func.sdc scripts/handoff_timing.tcl
 	@mkdir -p $(@D); echo "$@"; $(READBACK_ENV) READBACK_DIR=$(@D) READBACK_SIDE=flat READBACK_LABEL=flat READBACK_CORNER=$* \
 	  READBACK_LIBS='$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))' \
 	  $(STA) scripts/handoff_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
@@ -267,10 +271,10 @@ $(HANDOFF_MODEL_DIR)/timing_flat_%.txt: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/rdc
 $(HANDOFF_DIR)/rdc_%_late.lib $(HANDOFF_DIR)/rdc_%_early.lib: $(HANDOFF_MODEL_DIR)/rdc_%_writer.lib \
   $(HANDOFF_MODEL_DIR)/timing_writer_%.txt $(HANDOFF_MODEL_DIR)/timing_flat_%.txt scripts/handoff_model.py
 	@echo "$(HANDOFF_DIR)/rdc_$*_late.lib $(HANDOFF_DIR)/rdc_$*_early.lib"; python3 scripts/handoff_model.py $(wordlist 1,3,$^) $* \
-	  $$(sha256sum $(FLOW_DIR)/final.odb | cut -c1-12) $(HANDOFF_DIR)/rdc_$*_late.lib $(HANDOFF_DIR)/rdc_$*_early.lib
+	  $$(sha256sum $(LEVEL_DIR)/final.odb | cut -c1-12) $(HANDOFF_DIR)/rdc_$*_late.lib $(HANDOFF_DIR)/rdc_$*_early.lib
 
-$(HANDOFF_DIR)/rdc_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) HANDOFF_DIR=$(@D) HANDOFF_MODE=$* $(OPENROAD) \
+$(HANDOFF_DIR)/rdc_%.sdc: $(LEVEL_DIR)/final.odb $(FLOW_SCRIPTS)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) FLOW_OUT=$(LEVEL_DIR) HANDOFF_DIR=$(@D) HANDOFF_MODE=$* $(OPENROAD) \
 	  $(FLOW_SCRIPTS)/handoff.tcl > $(@D)/rdc_$*.sdc.log 2>&1 || { tail -20 $(@D)/rdc_$*.sdc.log; exit 1; }
 
 $(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc
@@ -278,15 +282,15 @@ $(HANDOFF_DIR)/rdc.lef: $(HANDOFF_DIR)/rdc_func.sdc
 # Picture of the routed design
 # make picture PICTURE_OUT=build/picture/final.png
 # An ECO's picture also marks the cells and nets that its lists name.
-PICTURE_OUT ?= $(FLOW_DIR)/final.png
+PICTURE_OUT ?= $(LEVEL_DIR)/final.png
 PICTURE_ECO_CELLS ?=
 PICTURE_ECO_NETS ?=
 
 .PHONY: picture
 picture: $(PICTURE_OUT)
 
-$(PICTURE_OUT): $(FLOW_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py $(PICTURE_ECO_CELLS) $(PICTURE_ECO_NETS)
-	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) PICTURE_OUT=$@ PICTURE_ECO_CELLS=$(PICTURE_ECO_CELLS) \
+$(PICTURE_OUT): $(LEVEL_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py $(PICTURE_ECO_CELLS) $(PICTURE_ECO_NETS)
+	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) FLOW_OUT=$(LEVEL_DIR) PICTURE_OUT=$@ PICTURE_ECO_CELLS=$(PICTURE_ECO_CELLS) \
 	  PICTURE_ECO_NETS=$(PICTURE_ECO_NETS) $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/picture.py \
 	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
