@@ -26,3 +26,16 @@ still agree with it.
 ``make eco-probes`` runs the copy's probe bench on the copy's RTL. Besides the base's probes, it
 compares the four flag registers with the cases' ``status.hex`` at every sclk edge of a playback,
 which the sign-off bench can only sample through LOOP_STATUS reads.
+
+The probe bench also holds the design to the rule that keeps a flag's set away from its clear:
+at no sclk edge does the set load strobe (``set_load``) come with a valid update of I
+(``valid9``) or with a flag's set condition (``valid10``, ``det_valid``). A flag whose set beats
+the clear on one edge passes every other check, because the sector sequence never lets the two
+meet, so this check is what that surviving mutant rests on. It was added to
+``loop_status.patch`` after release 1.3, in the probe bench and its script only, so the copy's
+RTL, design description and cases are as signed off, and ``make eco1-synth`` gives release 1.3's
+netlist byte for byte. To see it fail once, a scratch copy of the probe bench forced
+``set_load`` high for one cycle in mid-sector, after ``valid10`` had risen. Every run that plays
+a case then failed, for example::
+
+   BENCH FAIL [961.886 ns, sclk cycle 1022] set load at sclk edge 1023 meets a valid update: valid9 1, valid10 1, det_valid 1
