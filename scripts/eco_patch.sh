@@ -1,16 +1,21 @@
 #!/bin/bash
-# Writes an ECO's patch from an edited checkout.
-# usage: scripts/eco_patch.sh EDITED_CHECKOUT PATCH [COPY_FOLDER]
+# Writes an ECO's patch from an edited checkout or copy.
+# usage: scripts/eco_patch.sh EDITED PATCH [COPY_FOLDER [EARLIER_PATCH ...]]
 #
-# The patch takes the frozen sources (design.json, rtl, tb, model, tests, doc) to the edited
-# ones. make applies it to a copy in COPY_FOLDER (build/eco/src), so the copy's design
+# The first patch takes the frozen sources (design.json, rtl, tb, model, tests, doc) to the
+# edited checkout. make applies it to a copy in COPY_FOLDER (build/eco/src), so the copy's design
 # description and the bench's case folder are moved there first; the copy then runs from the
 # project's root like the frozen design.
+#
+# A later patch is written against the copy that the earlier patches make in its own folder, each
+# applied with its folder replaced by COPY_FOLDER, as make does. EDITED is then such a copy after
+# editing, which already names COPY_FOLDER, and the patch holds none of the earlier hunks.
 set -euo pipefail
 
 edited=$(realpath "$1")
 patch=$2
 copy=${3:-build/eco/src}
+earlier=("${@:4}")
 sources="design.json rtl tb model tests doc"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -18,9 +23,20 @@ trap 'rm -rf "$work"' EXIT
 mkdir "$work/a" "$work/b"
 cp -r $sources "$work/a/"
 (cd "$edited" && cp -r $sources "$work/b/")
+find "$work" -name __pycache__ -prune -exec rm -rf {} +
+
+# Earlier patches, moved to this copy's folder
+applied=()
+for base in "${earlier[@]}"; do
+    folder=$(sed -n '1s/^ECO patch for the copy in \([^,]*\),.*/\1/p' "$base")
+    test -n "$folder"
+    sed "s|$folder|$copy|g" "$base" | patch -p1 -s -f --no-backup-if-mismatch -d "$work/a"
+    applied+=("$base with $folder replaced by $copy")
+done
 
 # Paths of the copy
-python3 - "$work/b/design.json" "$copy" <<'PY'
+if [ ${#earlier[@]} -eq 0 ]; then
+    python3 - "$work/b/design.json" "$copy" <<'PY'
 import json
 import sys
 
@@ -42,12 +58,21 @@ with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 PY
-grep -q '"tests/cases/"' "$work/b/tb/rdc_tb.sv"
-sed -i "s|\"tests/cases/\"|\"$copy/tests/cases/\"|" "$work/b/tb/rdc_tb.sv"
+    grep -q '"tests/cases/"' "$work/b/tb/rdc_tb.sv"
+    sed -i "s|\"tests/cases/\"|\"$copy/tests/cases/\"|" "$work/b/tb/rdc_tb.sv"
+else
+    grep -q "\"$copy/tests/cases/\"" "$work/b/tb/rdc_tb.sv"
+fi
 
 {
-    echo "ECO patch for the copy in $copy, written by scripts/eco_patch.sh from an edited checkout."
-    echo "Apply with: patch -p1 -d $copy < $patch"
+    if [ ${#earlier[@]} -eq 0 ]; then
+        echo "ECO patch for the copy in $copy, written by scripts/eco_patch.sh from an edited checkout."
+        echo "Apply with: patch -p1 -d $copy < $patch"
+    else
+        echo "ECO patch for the copy in $copy, written by scripts/eco_patch.sh from an edited copy."
+        printf 'It is taken against the frozen sources after %s.\n' "$(IFS=,; echo "${applied[*]}" | sed 's/,/, then /g')"
+        echo "Apply with: patch -p1 -d $copy < $patch, after those."
+    fi
     echo
     (cd "$work" && git diff --no-index --no-prefix --binary a b || test $? -eq 1)
 } > "$patch"
