@@ -83,6 +83,8 @@ eco-early: $(ECO1_DIR)/synth.v
 # What CI runs on every landing
 ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim eco-mutants eco-probes eco-early
 
+include flow/eco2_src.mk
+
 # Full sign-off from the sources: the layout to GDS, the timing views of the
 # flow, the sign-off command and the project's own checks. Every part runs,
 # and the target fails if any of them failed.
