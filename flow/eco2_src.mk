@@ -54,3 +54,9 @@ eco2-early: $(ECO2_DIR)/synth.v
 
 # CI runs the copy's checks after ECO 1's.
 ci: eco2-mutants eco2-probes eco2-early
+
+.PHONY: eco2-clean
+eco2-clean:
+	rm -rf $(BUILD)/eco2
+
+clean: eco2-clean
