@@ -88,6 +88,8 @@ eco-early: $(ECO1_DIR)/synth.v
 # What CI runs on every landing
 ci: check-cases mutants probes flow-ci early reset-sim slvt scan-sim eco-mutants eco-probes eco-early
 
+include flow/eco2_src.mk
+
 # Full sign-off from the sources: each level's layout to GDS, the sign-off
 # command and the project's own checks, levels in order. A finished level's
 # sign-off and own checks run beside the next level's build (8 threads), at 4
