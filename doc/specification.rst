@@ -625,3 +625,97 @@ west cluster about 68 um.
      - about 130 um of edge, east of the capture SRAMs
      - 114 pins on M5
      - 1.152 um a pin, 24 tracks of M5 (pitch 0.048 um)
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to the routed layout of ECO 1, so that a later logic fix changes only
+metal and via masks. They go into free sites as a stage of their own (``flow/spare.mk``): no cell
+of the design moves, and only the nets that tie the spares are new.
+
+The count is 1% of the 37,135 placed cells of ECO 1's layout, 371 cells, in islands of 14 spares.
+That gives 26 islands, 364 spares and, with one tie cell an island, 390 cells added. The bound of
+``cells_added`` at level ``rdc_spare`` is therefore 390, ties included.
+
+An island holds the classes that the base synthesis uses most (in the final layout 4,559
+XOR2x2_R, 4,261 INVx1_R, 3,646 BUFx2_R, 2,453 NOR2x1_R, 1,537 AO22x1_R, 1,422 NAND2x1_R and 922
+AND2x2_R, among others), in the base's threshold voltages, with LVT variants of the fast gates.
+The kit has no two-input multiplexer, so AO22 (a multiplexer with one inverter on the select)
+stands in for one. The four-input gates are the kit's only ones, NAND4xp75 and NOR4xp75.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island kind
+     - islands
+     - cells
+   * - A
+     - 13
+     - two SDFHx1_L (the base's scan master), NAND2x1, NOR2x1, AND2x2, OR2x2, INVx1, AOI21x1,
+       OAI21x1, XOR2x2, AO22x1, BUFx2, NAND4xp75, NOR4xp75, all RVT
+   * - B
+     - 12
+     - as A, with NAND2x1, NOR2x1, AND2x2, OR2x2, INVx1, AOI21x1 and OAI21x1 in LVT and XNOR2x2
+       in place of XOR2x2
+   * - read
+     - 1
+     - two SDFHx1_L, two AND2x2, two OR2x2, NAND2x1, NOR2x1, INVx1, AOI21x1, OAI21x1, BUFx2,
+       NAND4xp75 and NOR4xp75, all LVT
+   * - every island
+     - 26
+     - one TIELOx1_L
+
+Status bits are the commonest late change, and a new bit joins the read-data register
+``s_rsp_rdata`` through an AND with the read condition and an OR at the register's input. So the
+read island sits at the register's bits 28 and 29, with LVT AND2 and OR2, as ECO 1 used for its
+bits.
+
+Placement
+~~~~~~~~~
+
+Twenty-five island centres follow the placed cells outside the SRAM channels (k-means with a fixed
+seed), so that dense logic gets more islands; the read island is the 26th. A centre that falls in
+a channel or on a macro moves just outside it. Every register outside the channels must lie
+within 25 um of an island's centre, and a centre that leaves one out is pulled towards it. The
+registers inside the three SRAM channels are the exception: islands stay out of the channels,
+since the macros' pins route through them, and those registers are up to about 52 um from the
+nearest island (run S01).
+
+Each spare takes a run of filler sites near its centre with one free site on either side, so
+that no neighbour's pin stands against its own, and no M1 signal wire above it. Few sites have no
+M2 wire of another net above them, so each such wire costs 8 um of distance. A site where the tie
+route left a marker is barred, and placement and route run again.
+
+.. list-table:: Islands by the unit of the 25 nearest registers (run S01)
+   :header-rows: 1
+
+   * - unit
+     - islands
+   * - FIR
+     - 11
+   * - adaptation (LMS)
+     - 7
+   * - coefficient store, at the channel mouths
+     - 3
+   * - slicer
+     - 2
+   * - loops
+     - 2
+   * - sector controller (read island)
+     - 1
+
+Ties and route
+~~~~~~~~~~~~~~
+
+Every input of an island, the flops' clock, scan enable, scan input and data among them, is tied
+to the island's TIELO, and every output is left open. No spare toggles or floats, and a spare
+flop is no clock sink, so the clock tree, the trunk report and the chains stay as they were. The
+spare gates and the ties are dont_touch, so that no later repair sizes or removes them. The spare
+flops are left free, because the tree builder stops on a dont_touch flop. A fix clears
+dont_touch on each spare that it uses before it rewires it.
+
+Only the 26 tie nets are routed. Every other net is held: in a session of its own read from the
+DEF, each is made special, its wiring special wiring, which the router takes as fixed, and the
+tie nets' wiring is written back into the database shape for shape. The stage compares every net
+with ECO 1's layout. No base net may change, so the bound of ``nets_rerouted`` is the 26 tie nets.
+Fill is taken out of the islands' sites and put back around them.

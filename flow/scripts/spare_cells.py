@@ -328,9 +328,18 @@ for index, center in enumerate(centers):
 # held low by the island's tie cell; outputs stay open. Gates and ties are
 # dont_touch; the flops stay free, since the tree builder stops on a
 # dont_touch flop.
+# Supplies are connected here, since global_connect skips a dont_touch cell
+# (ODB-0383).
+supplies = {"POWER": block.findNet(env["SPARE_POWER_NET"]), "GROUND": block.findNet(env["SPARE_GROUND_NET"])}
+if None in supplies.values():
+    raise SystemExit("spare_cells: supply nets not found")
 tie_nets = 0
 tied_pins = 0
 for island, center, read, cells in placed:
+    for label, inst in cells:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in supplies:
+                iterm.connect(supplies[iterm.getSigType()])
     tie = dict(cells)["tie"]
     net = odb.dbNet_create(block, f"{island}_tie_lo")
     net.setSigType("SIGNAL")
