@@ -168,7 +168,7 @@ spare-handoff-check: spare-handoff
 
 spare-picture: $(SPARE_DIR)/final.odb
 	$(MAKE) picture LEVEL_DIR=$(SPARE_DIR) PICTURE_OUT=$(SPARE_DIR)/final.png PICTURE_ECO_CELLS=$(SPARE_DIR)/spares.txt \
-	  PICTURE_ECO_NETS=$(SPARE_DIR)/final_nets.txt $(SPARE_MADE)
+	  PICTURE_ECO_NETS=$(SPARE_DIR)/final_nets.txt PICTURE_OVERLAY_LABEL=spare $(SPARE_MADE)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

@@ -6,7 +6,8 @@ cases through the requirements and the plan. A second reading of the plan later 
 D15. D16 and D17 came from the closure runs, and their fixes were given to a reader who had no
 part in them. E1 to E5 came from a reading, by readers new to it, of the plan for the hand-off
 models' fix (release 1.2) and for the loop status flags, which were added to the signed-off
-layout as an ECO. Each finding below held for the design as it stood, and the specification now
+layout as an ECO. E6 to E13 came from a reading of the plan for the spare cells (release 1.4) and
+the metal-only ECO that uses them (release 1.5). Each finding below held for the design as it stood, and the specification now
 carries its fix. Bench runs are named as in ``design.json`` (``test=NAME``); the other checks
 are sign-off checks or the project's own scripts, and the runs that produced their figures are
 in ``runs/``.
@@ -226,3 +227,63 @@ in ``runs/``.
        and held within the 8 ps hold uncertainty.
      - ``make handoff-check`` at SS and FF (run H01), shown to fail on a model with one arc
        1 ps optimistic
+   * - E6
+     - Bits 28 and 29 join ``s_rsp_rdata`` on ECO 1's worst path (``capture_word[1]`` to
+       ``s_rsp_rdata[25]``, +2.8 ps at SS). A new load on the read condition costs 2.6 to
+       5.8 ps per fF, and a metal-only change can neither size nor buffer its driver.
+     - high
+     - An LVT island with two AND2 and two OR2 sits at bits 28 and 29 (the read island), no
+       tie wire runs on the read path's nets, and a trial of ECO 2 (mapping, route, SS timing)
+       runs on the spare database before release 1.4 is signed off; the read condition is
+       strengthened there, where base layers still change, if the trial is negative.
+     - the trial ECO 2 on the spare database (open: see the README); sign-off ``slack`` at
+       ``rdc_eco2`` func SS
+   * - E7
+     - The shift simulation counts every SDFH instance and fails when the chains list fewer,
+       so 52 spare flops fail both new levels' own checks.
+     - high
+     - The spare stage writes its list of spares; the shift simulation requires every other
+       scan flop and every used spare on a chain, and every unused spare flop's clock and
+       scan enable tied low and its output open.
+     - ``make spare-checks`` at ``rdc_spare``; ``make scan-spare-probe``, whose cases include
+       an unused spare flop on a live clock leaf, which fails
+   * - E8
+     - ``loop_status.patch`` hard-codes ``build/eco/src``, so a second patch there would
+       rebuild ``rdc_eco1`` with the gain cones.
+     - high
+     - ECO 2 has its own copy folder, ``loop_status.patch`` is applied there with its folder
+       rewritten, and the second patch is written against ECO 1's copy.
+     - ``make eco2-src``; ECO 1's synthesis unchanged after the second patch came in; ECO 1's
+       ``final.odb`` rebuilt byte for byte beside ECO 2 (release 1.5)
+   * - E9
+     - 26 islands of 14 cells plus a tie each make 390 cells, not "about 370".
+     - low
+     - The bound counts the ties (390).
+     - sign-off ``goals`` at ``rdc_spare``
+   * - E10
+     - OpenDB refuses to connect a pin of a dont_touch instance, and a dont_touch spare flop
+       stops the tree builder.
+     - low
+     - Spare gates and ties are dont_touch, spare flops free; a fix clears dont_touch on each
+       spare that it uses. The spare stage connects the spares' supplies itself, since
+       ``global_connect`` skips a dont_touch cell too.
+     - the spare stage's log; sign-off ``frozen`` at ``rdc_eco2`` (release 1.5)
+   * - E11
+     - A used spare flop stitched into the nearest chain can fall between flops of another
+       tree, which needs a lock-up latch that a metal-only change cannot add.
+     - low
+     - The used spare flop goes between two flops of the loops tree.
+     - shift simulation and shift hold at FF at ``rdc_eco2`` (release 1.5)
+   * - E12
+     - SDFH has no reset pin, so the sclk reset of GAIN_SAT and its copy needs gates.
+     - low
+     - The reset is a gate at D, counted in the estimate of about 40 gates.
+     - equivalence and the bench's resets at ``rdc_eco2`` (release 1.5)
+   * - E13
+     - Four levels take about 4 h 20 min from a clean checkout, so a session holds one clean
+       run and no repeat.
+     - low
+     - New levels are proved on a rebuilt build of release 1.3 first; the clean run starts
+       early in a session, each level's sign-off beside the next level's build.
+     - run S01 (``rdc_spare`` on the rebuilt build of release 1.3); the release records of 1.4
+       and 1.5 with their times

@@ -118,7 +118,10 @@ ECO_ENV = $(ROUTE_ENV) GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$
 .PHONY: eco
 eco: $(FLOW_DIR)/eco.odb
 
-$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(FLOW_SCRIPTS)/eco_extract.tcl
+# The repair's stamp holds the extraction script, so the parasitics follow
+# the database alone: a fresh checkout's newer script dates must not start
+# the repairs again.
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb
 	@echo "$@"; $(ROUTE_ENV) ECO_IN=$(FLOW_DIR)/route $(OPENROAD) $(FLOW_SCRIPTS)/eco_extract.tcl \
 	  > $(FLOW_DIR)/route_extract.log 2>&1 || { tail -20 $(FLOW_DIR)/route_extract.log; exit 1; }
 
@@ -291,6 +294,7 @@ picture: $(PICTURE_OUT)
 
 $(PICTURE_OUT): $(LEVEL_DIR)/final.odb $(FLOW_SCRIPTS)/picture.py $(PICTURE_ECO_CELLS) $(PICTURE_ECO_NETS)
 	@mkdir -p $(@D); echo "$@"; $(FLOW_ENV) FLOW_OUT=$(LEVEL_DIR) PICTURE_OUT=$@ PICTURE_ECO_CELLS=$(PICTURE_ECO_CELLS) \
+	  PICTURE_OVERLAY_LABEL=$(PICTURE_OVERLAY_LABEL) \
 	  PICTURE_ECO_NETS=$(PICTURE_ECO_NETS) $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/picture.py \
 	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 

@@ -35,22 +35,27 @@ SPARE_CROWDING_UM = 8
 # The tie nets are short: a route that has not closed in a few iterations
 # will not, and the next attempt moves the cells at its markers.
 SPARE_DRT_END_ITERATION = 6
-SPARE_ATTEMPTS = 4
+SPARE_ATTEMPTS = 8
+SPARE_MARKER_MARGIN_UM = 0.05
+SPARE_METAL2_SPACING_UM = 0.02
+SPARE_HOLD_BLOAT_UM = 0
+SPARE_CHECK_HALO_UM = 3
 
 SPARE_CELL_SETTINGS = $(SPARE_ISLANDS) $(SPARE_MIX_A) $(SPARE_MIX_B) $(SPARE_MIX_READ) $(SPARE_TIE_CELL) \
-  $(SPARE_TIE_PIN) $(SPARE_READ_ANCHOR) $(SPARE_REACH_UM) $(SPARE_PADDING) $(SPARE_WINDOW_UM) $(SPARE_CROWDING_UM) $(SPARE_POWER_NET) $(SPARE_GROUND_NET) $(FILL_CELLS)
+  $(SPARE_TIE_PIN) $(SPARE_READ_ANCHOR) $(SPARE_REACH_UM) $(SPARE_PADDING) $(SPARE_WINDOW_UM) $(SPARE_CROWDING_UM) $(SPARE_METAL2_SPACING_UM) $(SPARE_POWER_NET) $(SPARE_GROUND_NET) $(FILL_CELLS)
 SPARE_ENV = $(ROUTE_ENV) FLOW_OUT=$(SPARE_DIR) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_MIX_A='$(SPARE_MIX_A)' \
   SPARE_MIX_B='$(SPARE_MIX_B)' SPARE_MIX_READ='$(SPARE_MIX_READ)' SPARE_TIE_CELL=$(SPARE_TIE_CELL) \
   SPARE_TIE_PIN=$(SPARE_TIE_PIN) SPARE_READ_ANCHOR='$(SPARE_READ_ANCHOR)' SPARE_REACH_UM=$(SPARE_REACH_UM) \
   SPARE_PADDING=$(SPARE_PADDING) SPARE_WINDOW_UM=$(SPARE_WINDOW_UM) SPARE_TIE_NETS='$(SPARE_TIE_NETS)' \
   SPARE_CROWDING_UM=$(SPARE_CROWDING_UM) SPARE_DRT_END_ITERATION=$(SPARE_DRT_END_ITERATION) \
-  SPARE_POWER_NET=$(SPARE_POWER_NET) SPARE_GROUND_NET=$(SPARE_GROUND_NET) \
+  SPARE_POWER_NET=$(SPARE_POWER_NET) SPARE_GROUND_NET=$(SPARE_GROUND_NET) SPARE_METAL2_SPACING_UM=$(SPARE_METAL2_SPACING_UM) \
+  SPARE_HOLD_BLOAT_UM=$(SPARE_HOLD_BLOAT_UM) SPARE_MARKER_MARGIN_UM=$(SPARE_MARKER_MARGIN_UM) \
   GRT_SIGNAL_LAYERS=$(GRT_SIGNAL_LAYERS) GRT_CLOCK_LAYERS=$(GRT_CLOCK_LAYERS) GRT_LAYER_ADJUSTMENT=$(GRT_LAYER_ADJUSTMENT)
 
 .PHONY: spare spare-cells spare-route spare-fill spare-final spare-gds spare-timing spare-trunk-report
 
-spare: spare-gds spare-timing spare-trunk-report
-spare-cells: $(SPARE_DIR)/cells.odb
+spare: spare-gds spare-timing spare-trunk-report $(SPARE_DIR)/read_path.txt
+spare-cells: $(SPARE_DIR)/route.odb
 spare-route: $(SPARE_DIR)/route.odb
 spare-fill: $(SPARE_DIR)/fill.odb
 spare-final: $(SPARE_DIR)/final.odb
@@ -58,44 +63,62 @@ spare-gds: $(SPARE_DIR)/final.gds
 spare-timing: $(SPARE_DIR)/final_timing.txt
 spare-trunk-report: $(SPARE_DIR)/trunk_report_final.txt
 
-# Islands placed in free sites, tied and listed, and their tie nets routed in
-# a scratch session with every other net held. A marker at a spare cell bars
-# its site, and placement and route run again in fresh sessions (status 3),
-# up to SPARE_ATTEMPTS times.
-$(SPARE_DIR)/cells.stamp: $(SPARE_BASE)/final.odb FORCE
-	@$(call stamp,$(SPARE_BASE)/final.odb $(FLOW_SCRIPTS)/spare_cells.py $(FLOW_SCRIPTS)/spare_route.py,\
-	  $(SPARE_CELL_SETTINGS) $(GRT_SETTINGS) $(SPARE_DRT_END_ITERATION) $(SPARE_TIE_NETS) $(SPARE_ATTEMPTS) \
-	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+# The read paths into s_rsp_rdata within SPARE_READ_SLACK_PS of failing at SS
+# on ECO 1's layout; no tie wire may run within SPARE_READ_GAP_UM of them.
+SPARE_READ_REGISTER = s_rsp_rdata
+SPARE_READ_SLACK_PS = 30
+SPARE_READ_GAP_UM = 0.05
 
-$(SPARE_DIR)/cells.odb: $(SPARE_DIR)/cells.stamp
-	@echo "$@"; rm -f $(SPARE_DIR)/route_avoid.txt $(SPARE_DIR)/route_*.log; \
+$(SPARE_DIR)/read_nets.stamp: $(SPARE_BASE)/final.odb FORCE
+	@$(call stamp,$(SPARE_BASE)/final.odb $(SPARE_BASE)/final.spef $(FLOW_SCRIPTS)/spare_read_nets.tcl \
+	  $(FLOW_SCRIPTS)/flow_setup.tcl $(SDC_FUNC),$(SLOW_LIBS) $(SPARE_READ_REGISTER) $(SPARE_READ_SLACK_PS))
+
+$(SPARE_DIR)/read_nets.txt: $(SPARE_DIR)/read_nets.stamp
+	@$(FLOW_ENV) FLOW_OUT=$(SPARE_DIR) SPARE_IN=$(SPARE_BASE)/final.odb SPARE_SPEF=$(SPARE_BASE)/final.spef \
+	  SPARE_READ_REGISTER=$(SPARE_READ_REGISTER) SPARE_READ_SLACK_PS=$(SPARE_READ_SLACK_PS) SPARE_READ_NETS=$@ \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/spare_read_nets.tcl > $(SPARE_DIR)/read_nets.log 2>&1 || { tail -5 $(SPARE_DIR)/read_nets.log; exit 1; }
+	@grep '^spare_read_nets' $(SPARE_DIR)/read_nets.log
+
+# Islands placed in free sites, tied and listed; their tie nets routed in a
+# scratch session with every other net held and spliced into the database;
+# and the router's rule check around each island. A marker at an island bars
+# its site, and the three steps run again in fresh sessions (status 3), up to
+# SPARE_ATTEMPTS times. Every net whose wiring changed is then reported.
+$(SPARE_DIR)/route.stamp: $(SPARE_BASE)/final.odb $(SPARE_DIR)/read_nets.txt FORCE
+	@$(call stamp,$(SPARE_BASE)/final.odb $(SPARE_DIR)/read_nets.txt $(FLOW_SCRIPTS)/spare_cells.py $(FLOW_SCRIPTS)/spare_route.py \
+	  $(FLOW_SCRIPTS)/spare_splice.py $(FLOW_SCRIPTS)/spare_check.tcl $(FLOW_SCRIPTS)/eco1_nets.py,\
+	  $(SPARE_CELL_SETTINGS) $(GRT_SETTINGS) $(SPARE_DRT_END_ITERATION) $(SPARE_TIE_NETS) $(SPARE_ATTEMPTS) \
+	  $(SPARE_HOLD_BLOAT_UM) $(SPARE_MARKER_MARGIN_UM) $(SPARE_CHECK_HALO_UM) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(SPARE_DIR)/route.odb: $(SPARE_DIR)/route.stamp
+	@echo "$@"; rm -f $(SPARE_DIR)/route_avoid.txt $(SPARE_DIR)/*_[0-9].log; \
 	for attempt in $$(seq $(SPARE_ATTEMPTS)); do \
-	  $(SPARE_ENV) SPARE_IN=$(SPARE_BASE)/final.odb SPARE_OUT=$@ SPARE_DEF=$(SPARE_DIR)/cells.def \
+	  $(SPARE_ENV) SPARE_IN=$(SPARE_BASE)/final.odb SPARE_OUT=$(SPARE_DIR)/cells.odb SPARE_DEF=$(SPARE_DIR)/cells.def \
 	    SPARE_LIST=$(SPARE_DIR)/spares.txt SPARE_REPORT=$(SPARE_DIR)/cells.json SPARE_AVOID=$(SPARE_DIR)/route_avoid.txt \
 	    $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_cells.py > $(SPARE_DIR)/cells_$$attempt.log 2>&1 || \
-	    { tail -20 $(SPARE_DIR)/cells_$$attempt.log; rm -f $@; exit 1; }; \
+	    { tail -20 $(SPARE_DIR)/cells_$$attempt.log; exit 1; }; \
 	  grep '^spare_cells:' $(SPARE_DIR)/cells_$$attempt.log; \
 	  status=0; $(SPARE_ENV) SPARE_DEF=$(SPARE_DIR)/cells.def SPARE_DRC=$(SPARE_DIR)/route_drc.rpt \
 	    SPARE_WIRING=$(SPARE_DIR)/wiring.json SPARE_AVOID=$(SPARE_DIR)/route_avoid.txt \
-	    TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	    SPARE_READ_NETS=$(SPARE_DIR)/read_nets.txt SPARE_READ_GAP_UM=$(SPARE_READ_GAP_UM) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	    $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_route.py > $(SPARE_DIR)/route_$$attempt.log 2>&1 || status=$$?; \
 	  grep -E '^spare_route' $(SPARE_DIR)/route_$$attempt.log; \
-	  [ $$status -eq 3 ] || break; \
-	done; [ $$status -eq 0 ] || { tail -5 $(SPARE_DIR)/route_$$attempt.log; rm -f $@; exit 1; }
-
-$(SPARE_DIR)/spares.txt $(SPARE_DIR)/cells.def $(SPARE_DIR)/wiring.json: $(SPARE_DIR)/cells.odb
-
-# The tie wiring spliced into the database, and every net whose wiring
-# changed reported
-$(SPARE_DIR)/route.stamp: $(SPARE_DIR)/cells.odb FORCE
-	@$(call stamp,$(SPARE_DIR)/cells.odb $(SPARE_DIR)/wiring.json $(FLOW_SCRIPTS)/spare_splice.py $(FLOW_SCRIPTS)/eco1_nets.py,)
-
-$(SPARE_DIR)/route.odb: $(SPARE_DIR)/route.stamp
-	@echo "$@"; set -o pipefail; $(SPARE_ENV) SPARE_IN=$(SPARE_DIR)/cells.odb SPARE_OUT=$@ SPARE_WIRING=$(SPARE_DIR)/wiring.json \
-	  $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_splice.py > $(SPARE_DIR)/splice.log 2>&1 || { tail -20 $(SPARE_DIR)/splice.log; exit 1; }
-	@grep '^spare_splice' $(SPARE_DIR)/splice.log
+	  [ $$status -eq 3 ] && continue; [ $$status -eq 0 ] || { tail -5 $(SPARE_DIR)/route_$$attempt.log; exit 1; }; \
+	  $(SPARE_ENV) SPARE_IN=$(SPARE_DIR)/cells.odb SPARE_OUT=$@ SPARE_WIRING=$(SPARE_DIR)/wiring.json \
+	    $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_splice.py > $(SPARE_DIR)/splice_$$attempt.log 2>&1 || \
+	    { tail -20 $(SPARE_DIR)/splice_$$attempt.log; rm -f $@; exit 1; }; \
+	  grep '^spare_splice' $(SPARE_DIR)/splice_$$attempt.log; \
+	  status=0; $(SPARE_ENV) SPARE_IN=$@ SPARE_CHECK_REPORT=$(SPARE_DIR)/route_check.rpt \
+	    SPARE_AVOID=$(SPARE_DIR)/route_avoid.txt SPARE_CHECK_HALO_UM=$(SPARE_CHECK_HALO_UM) \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/spare_check.tcl > $(SPARE_DIR)/check_$$attempt.log 2>&1 || status=$$?; \
+	  grep '^spare_check' $(SPARE_DIR)/check_$$attempt.log; \
+	  [ $$status -eq 3 ] && { rm -f $@; continue; }; [ $$status -eq 0 ] || { tail -5 $(SPARE_DIR)/check_$$attempt.log; rm -f $@; exit 1; }; \
+	  break; \
+	done; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 	@set -o pipefail; $(SPARE_ENV) ECO1_IN=$@ ECO1_BASE_ODB=$(SPARE_BASE)/final.odb ECO1_REPORT=$(SPARE_DIR)/route_nets.txt \
 	  $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/eco1_nets.py 2>&1 | tail -8 || { rm -f $@; exit 1; }
+
+$(SPARE_DIR)/cells.odb $(SPARE_DIR)/spares.txt $(SPARE_DIR)/cells.json: $(SPARE_DIR)/route.odb
 
 # Fill of the sites that the islands left free, with the ECO 1 script
 $(SPARE_DIR)/fill.stamp: $(SPARE_DIR)/route.odb FORCE
@@ -162,3 +185,15 @@ $(SPARE_DIR)/trunk_report_final.txt: $(SPARE_DIR)/trunk_report_final.stamp
 # The chains are ECO 1's: no spare is on one.
 $(SPARE_DIR)/scan_chains.txt: $(SPARE_BASE)/scan_chains.txt
 	@mkdir -p $(@D); cp $< $@
+
+# No tie wire beside a read path into s_rsp_rdata, the paths listed again
+# from the spare database's own timing
+$(SPARE_DIR)/read_path.txt: $(SPARE_DIR)/final.odb $(FLOW_SCRIPTS)/spare_read_nets.tcl $(FLOW_SCRIPTS)/spare_read_path.py
+	@$(FLOW_ENV) FLOW_OUT=$(SPARE_DIR) SPARE_IN=$< SPARE_SPEF=$(SPARE_DIR)/final.spef SPARE_READ_REGISTER=$(SPARE_READ_REGISTER) \
+	  SPARE_READ_SLACK_PS=$(SPARE_READ_SLACK_PS) SPARE_READ_NETS=$(SPARE_DIR)/read_nets_final.txt \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/spare_read_nets.tcl > $(SPARE_DIR)/read_nets_final.log 2>&1 || \
+	  { tail -5 $(SPARE_DIR)/read_nets_final.log; exit 1; }
+	@grep '^spare_read_nets' $(SPARE_DIR)/read_nets_final.log
+	@set -o pipefail; $(SPARE_ENV) SPARE_IN=$< SPARE_READ_NETS=$(SPARE_DIR)/read_nets_final.txt SPARE_READ_GAP_UM=$(SPARE_READ_GAP_UM) \
+	  SPARE_READ_SLACK_PS=$(SPARE_READ_SLACK_PS) $(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_read_path.py 2>&1 \
+	  | grep '^spare_read_path' | tee $@.new; mv $@.new $@

@@ -17,6 +17,8 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/eco/flow/final.odb"
 keep = ["placement", "clock_tree", "logic", "pins", "pin_order", "outline"]
+except = ["spare_*_flop*"]
+reason = "the 52 spare flops are new registers with their clock pins tied low by their islands' tie cells: they are no sinks of any tree and add no function, but the clock tree and logic comparisons count every added register"
 
 # Bounds derived in the specification, section "Spare cells"
 [[goal]]

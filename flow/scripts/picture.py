@@ -15,6 +15,7 @@ source_odb = f"{env['FLOW_OUT']}/final.odb"
 target_png = env.get("PICTURE_OUT", f"{env['FLOW_OUT']}/final.png")
 eco_cells_file = env.get("PICTURE_ECO_CELLS", "")
 eco_nets_file = env.get("PICTURE_ECO_NETS", "")
+overlay = env.get("PICTURE_OVERLAY_LABEL") or "ECO"
 
 MACROS = [f"u_coef_store.u_sram_c{index}" for index in range(6)] + ["u_capture.u_sram_p0", "u_capture.u_sram_p1"]
 GATES = [f"u_clocking.u_gate_{name}" for name in ("fir", "loops", "adapt", "capture", "coef")]
@@ -249,7 +250,7 @@ if eco_cells_file or eco_nets_file:
         if not os.path.isfile(name):
             fail(f"no ECO list {name}")
     for line in open(eco_cells_file):
-        match = re.match(r"placed (\S+) \((\S+)\) at ", line)
+        match = re.match(r"placed (\S+) \((\S+)\) at ", line) or re.match(r"(\S+) (\S+) (used|unused)$", line.strip())
         if match:
             inst = block.findInst(match.group(1))
             if inst is None:
@@ -340,7 +341,7 @@ for net in trunk_nets:
         painter.setPen(pen(TRUNK_COLOR, 2.6))
 
 # Title
-title = (f"{block.getName()} routed floorplan{', ECO cells and rerouted nets' if eco_cells else ''}, die {block.dbuToMicrons(die.dx()):.2f} x "
+title = (f"{block.getName()} routed floorplan{f', {overlay} cells and rerouted nets' if eco_cells else ''}, die {block.dbuToMicrons(die.dx()):.2f} x "
          f"{block.dbuToMicrons(die.dy()):.2f} um")
 draw_text(title, font(13, True), QtCore.QRectF(LEFT - 2, 8, text_box(title, font(13, True)).width, 18), INK, halo=False)
 
@@ -485,8 +486,8 @@ entries = [
 ]
 if eco_cells:
     entries += [
-        ("eco_flop", f"ECO flop ({sum(flop for _, flop in eco_cells)})"),
-        ("eco_gate", f"ECO gate ({sum(not flop for _, flop in eco_cells)})"),
+        ("eco_flop", f"{overlay} flop ({sum(flop for _, flop in eco_cells)})"),
+        ("eco_gate", f"{overlay} gate ({sum(not flop for _, flop in eco_cells)})"),
         ("eco_new", f"new net ({len(eco_nets['new'])})"),
         ("eco_changed", f"net with changed pins ({len(eco_nets['changed'])})"),
         ("eco_moved", f"net rerouted, same pins ({len(eco_nets['moved'])})"),
@@ -531,4 +532,4 @@ painter.end()
 if not image.save(target_png, "PNG"):
     fail(f"could not write {target_png}")
 print(f"picture: {target_png}, {WIDTH} x {height} px, {len(trunk_nets)} trunk nets, {len(trunk_buffers)} trunk buffers"
-      + (f", {len(eco_cells)} ECO cells, {sum(len(nets) for nets in eco_nets.values())} ECO nets" if eco_cells else ""))
+      + (f", {len(eco_cells)} {overlay} cells, {sum(len(nets) for nets in eco_nets.values())} {overlay} nets" if eco_cells else ""))

@@ -118,6 +118,7 @@ for lx, ly, ux, uy in channels:
 # wire runs on M1 and few run on M2 above it.
 metal1 = numpy.zeros((row_count, site_count), dtype=numpy.int16)
 metal2 = numpy.zeros((row_count, site_count), dtype=numpy.int16)
+metal2_boxes = {}
 
 
 def wire_shapes(wire):
@@ -148,6 +149,9 @@ for net in block.getNets():
         last = min(site_count, -(-(shape.xMax() - origin_x) // site_width))
         for grid in targets:
             grid[first_row:last_row + 1, first:last] += 1
+        if "M2" in layers:
+            for row in range(first_row, last_row + 1):
+                metal2_boxes.setdefault(row, []).append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
 
 # Island centres
 # The free centres follow the placed cells outside the channels (k-means,
@@ -245,6 +249,42 @@ if os.path.exists(env.get("SPARE_AVOID", "")):
 crowding_um = float(env["SPARE_CROWDING_UM"])
 
 
+# A master with M2 shapes of its own (the scan flop's pins and obstructions)
+# takes a site only where no M2 shape of another net comes within the
+# spacing of them. The router in the scratch session takes the held wires and
+# the cell's shapes as fixed both and reports no conflict between them, which
+# the first sign-off run found as shorts at 24 of the 52 flops.
+def master_metal2(cell_master):
+    name = cell_master.getName()
+    if name not in metal2_masters:
+        shapes = [box for mterm in cell_master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        shapes += list(cell_master.getObstructions())
+        metal2_masters[name] = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in shapes
+                                if box.getTechLayer() is not None and box.getTechLayer().getName() == "M2"]
+    return metal2_masters[name]
+
+
+def blocked_metal2(cell_master, row, column):
+    boxes = master_metal2(cell_master)
+    if not boxes:
+        return False
+    x = origin_x + column * site_width
+    y = origin_y + row * row_height
+    flipped = row_orient[row] == "MX"
+    others = metal2_boxes.get(row, [])
+    for lx, ly, ux, uy in boxes:
+        if flipped:
+            ly, uy = row_height - uy, row_height - ly
+        box = (x + lx - spacing, y + ly - spacing, x + ux + spacing, y + uy + spacing)
+        if any(box[0] < ox2 and ox1 < box[2] and box[1] < oy2 and oy1 < box[3] for ox1, oy1, ox2, oy2 in others):
+            return True
+    return False
+
+
+metal2_masters = {}
+spacing = int(float(env["SPARE_METAL2_SPACING_UM"]) * dbu)
+
+
 def place_cell(cell_master, center, window_um):
     width = cell_master.getWidth() // site_width
     center_row = int((center[1] * dbu - origin_y) // row_height)
@@ -272,6 +312,8 @@ def place_cell(cell_master, center, window_um):
                    for avoid_row, avoid_column in avoid):
                 continue
             crowding = metal2[row, span].mean()
+            if crowding and blocked_metal2(cell_master, row, column):
+                continue
             x = microns(origin_x + (column + width / 2) * site_width)
             y = microns(origin_y + (row + 0.5) * row_height)
             cost = abs(x - center[0]) + abs(y - center[1]) + crowding_um * crowding
@@ -308,7 +350,7 @@ for index, center in enumerate(centers):
     cells = []
     for label, cell_master in members:
         spot = None
-        for scale in (1, 1.5, 2, 3):
+        for scale in (1, 1.5, 2, 3, 4, 6, 8):
             spot = place_cell(cell_master, center, window * scale)
             if spot:
                 break

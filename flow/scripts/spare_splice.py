@@ -34,7 +34,9 @@ for name, record in wiring.items():
     net = block.findNet(name)
     if net is None:
         raise SystemExit(f"spare_splice: no net {name}")
-    if net.getWire() is not None:
+    if record["replace"]:
+        odb.dbWire_destroy(net.getWire())
+    elif net.getWire() is not None:
         raise SystemExit(f"spare_splice: net {name} has wires already")
     encoder.begin(odb.dbWire_create(net))
     ids = {}
@@ -69,7 +71,7 @@ for name, record in wiring.items():
                     for path_shape in wire_shapes(net.getWire()))
     if shapes != record["shapes"]:
         raise SystemExit(f"spare_splice: the wiring of {name} differs from the route's")
-print(f"spare_splice: wiring of {len(wiring)} tie nets written into the database, shape for shape as routed")
+print(f"spare_splice: wiring of {len(wiring)} nets written into the database, shape for shape as routed")
 
 # Every net with two pins or more has wires.
 open_nets = [net.getName() for net in block.getNets()
