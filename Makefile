@@ -150,15 +150,16 @@ eco1-picture: $(ECO1_DIR)/final.odb
 	  PICTURE_ECO_NETS=$(ECO1_DIR)/final_nets.txt $(ECO1_MADE)
 
 # The own checks and hand-off views of the spare database. The shift
-# simulation takes the spare list; the reset run takes the layout's netlist,
-# spares included.
+# simulation takes the spare list. The reset run finds the reset flops by the
+# synthesized cells' names, which the layout's netlist no longer has, so it
+# runs on ECO 1's synthesis: the spares add no flop with a reset.
 SPARE_SIGNOFF_CONFIG := signoff/rdc_spare.toml
 SPARE_MADE = -o $(SPARE_DIR)/final.odb -o $(SPARE_DIR)/final.gds -o $(SPARE_DIR)/trunk_report_final.txt
 
 .PHONY: spare-checks spare-handoff spare-handoff-check spare-picture
 spare-checks: $(SPARE_DIR)/final.odb $(SPARE_DIR)/trunk_report_final.txt $(SPARE_DIR)/scan_chains.txt
-	$(MAKE) -k final-checks LEVEL_DIR=$(SPARE_DIR) CHECKS_DIR=$(BUILD)/checks/spare RESET_SIM_NETLIST=$(SPARE_DIR)/final.v \
-	  SCAN_SPARES=$(SPARE_DIR)/spares.txt $(SPARE_MADE) -o $(SPARE_DIR)/final.v
+	$(MAKE) -k final-checks LEVEL_DIR=$(SPARE_DIR) CHECKS_DIR=$(BUILD)/checks/spare RESET_SIM_NETLIST=$(ECO1_DIR)/synth.v \
+	  SCAN_SPARES=$(SPARE_DIR)/spares.txt $(SPARE_MADE) -o $(ECO1_DIR)/synth.v
 
 spare-handoff: $(SPARE_DIR)/final.odb $(SPARE_DIR)/final.gds $(SPARE_DIR)/trunk_report_final.txt
 	$(MAKE) handoff LEVEL_DIR=$(SPARE_DIR) HANDOFF_DIR=$(BUILD)/spare/handoff $(SPARE_MADE)

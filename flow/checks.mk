@@ -35,10 +35,10 @@ scan-sim-final: $(LEVEL_DIR)/final.odb
 	  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 idle-power: $(LEVEL_DIR)/final.odb
-	bash scripts/idle_power.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/power
+	bash scripts/idle_power.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/power $(SCAN_SPARES)
 
 wake-netlist: $(LEVEL_DIR)/final.odb
-	bash scripts/wake_netlist.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/wake
+	bash scripts/wake_netlist.sh $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef $(FINAL_CHECKS_DIR)/wake $(SCAN_SPARES)
 
 # Spare rules of the shift simulation, run on copies of a final database with
 # one spare island: a good one, broken ones and broken spare lists. Each case

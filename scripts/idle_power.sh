@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Standard-cell idle power against full load, on the routed netlist
-# Usage: scripts/idle_power.sh NETLIST SPEF OUTDIR
+# Usage: scripts/idle_power.sh NETLIST SPEF OUTDIR [SPARE_LIST]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,10 +9,11 @@ fail() {
   exit 1
 }
 
-[ $# -eq 3 ] || fail "usage: scripts/idle_power.sh NETLIST SPEF OUTDIR"
+[ $# -eq 3 ] || [ $# -eq 4 ] || fail "usage: scripts/idle_power.sh NETLIST SPEF OUTDIR [SPARE_LIST]"
 netlist=$1
 spef=$2
 out=$3
+spares=${4:-}
 limit_pct=15
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 models=$platform/verilog
@@ -123,12 +124,19 @@ echo "power in $((SECONDS - start)) s"
 
 # A judged failure exits with 3, after its own line.
 verdict=0
-python3 - "$out" $limit_pct << 'EOF' || verdict=$?
+python3 - "$out" $limit_pct "$spares" << 'EOF' || verdict=$?
 import json
 import re
 import sys
 
 out, limit = sys.argv[1], float(sys.argv[2])
+# The listed spares' outputs are open by design and carry no parasitics.
+open_outputs = 0
+if sys.argv[3]:
+    open_outputs = sum(1 for line in open(sys.argv[3]) if line.split()[-1:] == ["unused"])
+    if not open_outputs:
+        print(f"IDLE POWER FAIL no unused spare in {sys.argv[3]}")
+        sys.exit(3)
 
 
 def fail(text):
@@ -150,8 +158,11 @@ for window in ("idle", "load"):
         fail(f"{window}: no parasitic annotation report")
     bare, partial = found.get("unannotated", 0), found.get("partially unannotated", 0)
     if window == "idle":
-        print(f"parasitics: {bare} drivers without and {partial} partly without, {spef_misses} SPEF names not found")
-    if bare + partial > 0.01 * instances:
+        print(f"parasitics: {bare} drivers without and {partial} partly without, {spef_misses} SPEF names not found"
+              + (f", {open_outputs} of them the open outputs of unused spares" if open_outputs else ""))
+    if bare < open_outputs:
+        fail(f"{window}: {bare} drivers without parasitics, fewer than the {open_outputs} open spare outputs")
+    if bare - open_outputs + partial > 0.01 * instances:
         fail(f"{window}: the SPEF leaves {bare + partial} drivers of {instances} cells without parasitics")
     expected = int(open(f"{out}/{window}.pins").read())
     annotated = re.search(r"^Annotated (\d+) pin activities", log, re.M)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Wake latency on the routed netlist, read gate at the port to the first edge at each region's sinks
-# Usage: scripts/wake_netlist.sh NETLIST SPEF OUTDIR
+# Usage: scripts/wake_netlist.sh NETLIST SPEF OUTDIR [SPARE_LIST]
 # Whole sclk edges come from a zero-delay simulation, and the clock latencies from OpenSTA at SS on the SPEF.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,10 +10,11 @@ fail() {
   exit 1
 }
 
-[ $# -eq 3 ] || fail "usage: scripts/wake_netlist.sh NETLIST SPEF OUTDIR"
+[ $# -eq 3 ] || [ $# -eq 4 ] || fail "usage: scripts/wake_netlist.sh NETLIST SPEF OUTDIR [SPARE_LIST]"
 netlist=$1
 spef=$2
 out=$3
+spares=${4:-}
 limit_cycles=3
 period_ns=0.94118
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -140,11 +141,18 @@ grep -q '^Error' "$out/latency.txt" && { grep '^Error' "$out/latency.txt"; fail 
 
 # A judged failure exits with 3, after its own line.
 verdict=0
-python3 - "$out" $period_ns $limit_cycles << 'EOF' || verdict=$?
+python3 - "$out" $period_ns $limit_cycles "$spares" << 'EOF' || verdict=$?
 import re
 import sys
 
 out, period, limit = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+# The listed spares' outputs are open by design and carry no parasitics.
+open_outputs = 0
+if sys.argv[4]:
+    open_outputs = sum(1 for line in open(sys.argv[4]) if line.split()[-1:] == ["unused"])
+    if not open_outputs:
+        print(f"WAKE FAIL no unused spare in {sys.argv[4]}")
+        sys.exit(3)
 regions = ("fir", "loops", "adapt", "capture", "coef")
 
 
@@ -164,8 +172,11 @@ instances = int(re.search(r"^netlist: (\d+) instances", open(f"{out}/netlist.txt
 spef_misses = len(re.findall(r"^Warning \d+: .*\.spef line", latency, re.M))
 found = dict((kind, int(count)) for count, kind in re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", latency, re.M))
 bare, partial = found.get("unannotated", 0), found.get("partially unannotated", 0)
-print(f"parasitics: {bare} drivers without and {partial} partly without, {spef_misses} SPEF names not found")
-if bare + partial > 0.01 * instances:
+print(f"parasitics: {bare} drivers without and {partial} partly without, {spef_misses} SPEF names not found"
+      + (f", {open_outputs} of them the open outputs of unused spares" if open_outputs else ""))
+if bare < open_outputs:
+    fail(f"{bare} drivers without parasitics, fewer than the {open_outputs} open spare outputs")
+if bare - open_outputs + partial > 0.01 * instances:
     fail(f"the SPEF leaves {bare + partial} drivers of {instances} cells without parasitics")
 
 # The formatter times the read gate from the mean sclk arrival, as the port budgets do.

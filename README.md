@@ -9,10 +9,14 @@ the detector. It is one flat level in ASAP7 at 1.0625 GHz (sclk 941.18 ps) with 
 commit ca4b888 (`runs/outline.rst`), and one RTL change followed (commit 50894d7, finding D16).
 
 ECO 1 adds the loop status flags in LOOP_STATUS[27:24] to the signed-off layout as level
-`rdc_eco1`, by a patch to a copy of the frozen sources (`eco/README.rst`). Level `rdc_spare`, spare
-cells on ECO 1's layout, has its limits locked and is not built yet.
+`rdc_eco1`, by a patch to a copy of the frozen sources (`eco/README.rst`). Level `rdc_spare` adds
+26 islands of spare cells to ECO 1's routed layout (364 spares and 26 ties), with no cell of the
+design moved and no base net rerouted, so that a later fix changes only metal and via masks
+(specification, "Spare cells"). ECO 2, the gain loop flags in LOOP_STATUS[29:28], has its patch
+(`eco/gain_status.patch`) and its copy's checks; its metal-only layout on the spares is not built
+yet.
 
-![routed rdc_eco1, run R13: the 57 cells that ECO 1 placed and the nets whose wiring it changed](runs/eco1_route.png)
+![routed rdc_spare, run S01: the 364 spare cells over the floorplan and their 26 tie nets](runs/spare_route.png)
 
 ## Targets and results
 
