@@ -27,37 +27,38 @@ every database up to `final.odb` byte for byte. `rdc_eco1`'s figures come from r
 (`runs/e01_eco1.rst`), the stages of commit 8fccafd on a clean rebuild of F08's database, signed
 off with the configuration and patch of commit 5cb6993. Run R13 (`runs/r13_release.rst`), one
 `make signoff` from a clean clone of commit 3ae12f7, made both databases again byte for byte.
-Later commits change the patched copy's probe bench, the picture script, the test command and the
-documents, and add the locked limits of levels `rdc_spare` and `rdc_eco2`, but not the RTL, the
-flow's stages or the sign-off configuration of `rdc` and `rdc_eco1`.
+`rdc_spare`'s figures come from run S01 (`runs/s01_spare.rst`), the spare stage of commit
+9899f06 on a rebuilt build of release 1.3 whose base and ECO 1 databases came out equal to R13's,
+signed off with the configuration of commit d82606a. Later commits add ECO 2's patch and checks,
+but change neither the RTL nor the stages or sign-off configuration of the three levels.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
-target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at `rdc_eco1`.
+target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at that level.
 
-| target | limit | `rdc` | `rdc_eco1` | `rdc_spare` (not built yet) | source |
+| target | limit | `rdc` | `rdc_eco1` | `rdc_spare` | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13) | 28 checks (E02), 29 with `--release`; 30 (R13) |  | `signoff run`, and `--release` |
-| func setup; hold (SS / TT / FF) | no negative slack | +8.6 / +218.6 / +267.6; +23.8 / +12.0 / +5.9 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps |  | `slack` |
-| shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.8 (R13); +15.8 / +9.7 / +5.3 ps |  | `slack` |
-| slew, capacitance, fanout | Liberty's limits | no pin over | pass |  | `electrical` |
-| clock-pin slew at TT | 60 ps | 29.7 ps | pass |  | `clocks` |
-| sclk insertion, skew; trunk, gate spread | 350, 80; 150, 20 ps | 342.8, 71.5; 125.5, 5.8 ps | 342.8, 71.3; 125.6, 5.8 ps |  | trunk report (SS, OCV) |
-| port registers from the mean sclk arrival | 47.1 ps (5%) | 12.2 ps (84 registers); sign-off 34.9 ps (SS, 101 registers) | 12.1 ps |  | trunk report, `clocks` |
-| static IR drop | 2.5% per rail | VDD 2.451% at `u_sram_c2`, VSS 2.247% at `u_sram_c0`; each SRAM at 3 mW | VDD 2.451% |  | `ir` |
-| DRC | no class beyond a stock block's | none beyond a stock block's in the windows drawn; no V1 corner spacing on the whole die (F02) | pass |  | `drc`, `runs/drc_v1_study.rst` |
-| routing, LVS | no marker, no open or short | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing |  | `routing`, `lvs` |
-| cells added, moved, removed; nets rerouted | 57, 0, 0; 807 | | 57, 0, 0; 682 |  | `frozen`, `goals` |
-| idle power | 15% of full load | 6.92% (SRAMs left out) | 6.93% |  | `make idle-power` (TT) |
-| wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 |  | `make wake-netlist` (SS) |
-| SLVT share | 25% | 0% | 0% |  | `make slvt-final` |
-| four-state reset (D1) | no control output unknown | pass | pass |  | `make reset-sim` |
-| scan | every flop on a shifting chain | 8 chains of 446 to 447 flops, 8 lock-up latches; shift simulation passes | chains 4 and 5 at 449; shift simulation passes |  | `make scan-sim-final` |
-| throughput | at least 4.0 samples per cycle | 4.0 | 4.0 |  | bench, `runs/signoff.csv` |
-| timing-loop latency | 13 cycles | 12 (stage 0 to the PI code register) | not recorded |  | bench against the model |
-| size | about 35,000 cells (FIR_TAPS 10), at most 70,000 | 34,059 synthesized, 37,078 placed | 34,131 synthesized, 37,135 placed |  | `size`, `placement` |
-| outline | 2:1, 53% at the start, 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% | kept (`frozen`) |  | `goals`, `scripts/check_floorplan.py` |
-| coverage; mutants | 90% lines and branches; 85% and 70% | 99.5% and 99.0%; 90% and 85% | pass |  | `coverage`, `mutants` |
-| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic |  | `make handoff-check`, `eco1-handoff-check` |
+| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13) | 28 checks (E02), 29 with `--release`; 30 (R13) | 29 checks (S01) | `signoff run`, and `--release` |
+| func setup; hold (SS / TT / FF) | no negative slack | +8.6 / +218.6 / +267.6; +23.8 / +12.0 / +5.9 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | `slack` |
+| shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.8 (R13); +15.8 / +9.7 / +5.3 ps | +4,481.7; +15.7 / +9.7 / +5.2 ps | `slack` |
+| slew, capacitance, fanout | Liberty's limits | no pin over | pass | pass | `electrical` |
+| clock-pin slew at TT | 60 ps | 29.7 ps | pass | 29.7 ps | `clocks` |
+| sclk insertion, skew; trunk, gate spread | 350, 80; 150, 20 ps | 342.8, 71.5; 125.5, 5.8 ps | 342.8, 71.3; 125.6, 5.8 ps | 342.8, 71.4; 125.7, 5.8 ps | trunk report (SS, OCV) |
+| port registers from the mean sclk arrival | 47.1 ps (5%) | 12.2 ps (84 registers); sign-off 34.9 ps (SS, 101 registers) | 12.1 ps | 12.2 ps | trunk report, `clocks` |
+| static IR drop | 2.5% per rail | VDD 2.451% at `u_sram_c2`, VSS 2.247% at `u_sram_c0`; each SRAM at 3 mW | VDD 2.451% | VDD 2.451% | `ir` |
+| DRC | no class beyond a stock block's | none beyond a stock block's in the windows drawn; no V1 corner spacing on the whole die (F02) | pass | pass | `drc`, `runs/drc_v1_study.rst` |
+| routing, LVS | no marker, no open or short | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | `routing`, `lvs` |
+| cells added, moved, removed; nets rerouted | the level's bounds: 57, 0, 0; 807 (`rdc_eco1`), 390, 0, 0; 26 (`rdc_spare`) |  | 57, 0, 0; 682 | 390, 0, 0; 26 (the tie nets) | `frozen`, `goals` |
+| idle power | 15% of full load | 6.92% (SRAMs left out) | 6.93% | see the run record | `make idle-power` (TT) |
+| wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 | see the run record | `make wake-netlist` (SS) |
+| SLVT share | 25% | 0% | 0% | 0% | `make slvt-final` |
+| four-state reset (D1) | no control output unknown | pass | pass | pass (on ECO 1's synthesis) | `make reset-sim` |
+| scan | every flop on a shifting chain | 8 chains of 446 to 447 flops, 8 lock-up latches; shift simulation passes | chains 4 and 5 at 449; shift simulation passes | as `rdc_eco1`; 52 unused spare flops tied; shift simulation passes | `make scan-sim-final` |
+| throughput | at least 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | bench, `runs/signoff.csv` |
+| timing-loop latency | 13 cycles | 12 (stage 0 to the PI code register) | not recorded | not recorded | bench against the model |
+| size | about 35,000 cells (FIR_TAPS 10), at most 70,000 | 34,059 synthesized, 37,078 placed | 34,131 synthesized, 37,135 placed | 34,131 synthesized, 37,525 placed (390 spares and ties) | `size`, `placement` |
+| outline | 2:1, 53% at the start, 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% | kept (`frozen`) | kept (`frozen`) | `goals`, `scripts/check_floorplan.py` |
+| coverage; mutants | 90% lines and branches; 85% and 70% | 99.5% and 99.0%; 90% and 85% | pass | pass | `coverage`, `mutants` |
+| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | not run | `make handoff-check`, `eco1-handoff-check` |
 
 Limits without "at least" are upper bounds.
 
@@ -65,7 +66,12 @@ Limits without "at least" are upper bounds.
 
 Closed, with each fix in `doc/releases.rst`:
 
-- Both built levels are signed off, and ECO 1 moved or removed no base cell.
+- Both released levels are signed off, and ECO 1 moved or removed no base cell.
+- `rdc_spare` is signed off on a rebuilt build of release 1.3 (run S01, `runs/s01_spare.rst`):
+  390 cells added in free sites, none moved or removed, the 26 tie nets routed with every other
+  net held, so no base net's wiring changed, and the clock tree, trunk report and chains as
+  ECO 1's. Its own checks pass. No tie wire comes within 0.05 um of a read path into
+  `s_rsp_rdata` that is within 30 ps of failing at SS.
 - Timing in both modes at every corner (F07, F08), the tclk run's slew (F06), insertion and skew
   (C06), the VSS drop (F08), and release 1.1's optimistic timing models (H01).
 - ECO 1's new nets left without wires (E01). The route stage now stops on any such net.
@@ -75,8 +81,25 @@ Closed, with each fix in `doc/releases.rst`:
 
 Open:
 
-- `rdc_spare` is not built yet.
-- Insertion is 342.8 ps of 350 ps and skew 71.5 ps of 80 ps, with 7.2 ps and 8.5 ps left. The
+- `rdc_spare` is not released. Release 1.4 needs one `make signoff` of the three levels from a
+  clean checkout, started early in a session (about 3 h 10 min), with `make spare-handoff`,
+  `spare-handoff-check` and `signoff run signoff/rdc_spare.toml --release`. None of those has
+  been run on this level.
+- Finding E6 (the read path that ECO 2's bits join): a trial of ECO 2's metal-only stage on the
+  spares closed func SS setup at +2.4 ps, but on the database of the spare stage's first route,
+  not on S01's, and the trial's stage is not yet in this repository. It must run again on the
+  signed-off spare database before release 1.4.
+- ECO 2's metal-only layout (level `rdc_eco2`) is not built. Its patch and the patched copy's
+  bench, coverage, mutants and probes run in CI.
+- Registers inside the three SRAM channels are up to 53.1 um from the nearest island, since no
+  island may stand in a channel; every other register is within 22.9 um.
+- The spare level's four-state reset run takes ECO 1's synthesis, because the script finds the
+  reset flops by the synthesized cells' names. The spares have no reset and every input tied.
+- The spare stage holds the other nets as special wiring, to which the router applies its
+  spacing and end-of-line rules only in part. The router's own rule check around each island
+  after the splice stands in for it, counting only markers at spares or tie nets; that check
+  also reports 174 markers between base nets alone on ECO 1's routed database, which sign-off
+  passes.- Insertion is 342.8 ps of 350 ps and skew 71.5 ps of 80 ps, with 7.2 ps and 8.5 ps left. The
   coefficient tree is the latest, and its far branches and the SRAM row set both. Moving its
   root in F08 raised them from 330.7 ps and 56.9 ps.
 - The VDD drop, 2.451% at an SRAM, is the SRAMs' own and leaves little of the limit for the
@@ -114,6 +137,7 @@ Releases are named by commit. `doc/releases.rst` has the notes of each.
 
 | release | commit | level | run | signed off |
 |---|---|---|---|---|
+| 1.4 (not released) | | `rdc`, `rdc_eco1`, `rdc_spare` | S01 on a rebuilt build of 1.3 | `rdc_spare` signed off in S01, no clean run or `--release` yet |
 | 1.3 | 3ae12f7 | `rdc`, `rdc_eco1` | R13 | yes, both levels, also `--release` |
 | 1.2 | 8a2feae | `rdc` | F08's build, H01 | yes, `--release` |
 | 1.1 | 766e03c (flow of ac4f447) | `rdc` | F08 | yes, also `--release` |
@@ -129,8 +153,8 @@ command, `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model cases, sign-off's lock, design, bench, coverage and mutants, `probes`, the flow through placement with its checks, `signoff run --early`, four-state reset, SLVT share, scan and shift simulation, `eco-mutants`, `eco-probes`, `eco-early` |
-| `make signoff` | the flow to GDS, timing views, `signoff run signoff/rdc.toml`, `final-checks`, then `eco1`, `signoff run signoff/rdc_eco1.toml`, `eco1-checks`; fails if any part fails |
+| `make ci` | the test command: model cases, sign-off's lock, design, bench, coverage and mutants, `probes`, the flow through placement with its checks, `signoff run --early`, four-state reset, SLVT share, scan and shift simulation, `eco-mutants`, `eco-probes`, `eco-early`, `eco2-mutants`, `eco2-probes`, `eco2-early`. `rdc_spare` has no early run there: the level starts from ECO 1's routed database, which CI does not build, and its design and synthesis are ECO 1's, which `eco-early` judges |
+| `make signoff` | the flow to GDS and its timing views, then `eco1` and `spare`; each finished level's sign-off and own checks (`signoff-rdc`, `signoff-rdc_eco1`, `signoff-rdc_spare`) run beside the next level's build, at 4 cores, their output in `build/signoff/*_lane.log`; fails if any part fails |
 | `make place`, `scan`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow's stages in `build/flow/` (`cts` is followed by `cts_tclk` and `cts_shift`, the routed repair `eco` by `eco_shift`, `eco_hold_shift` and `eco_hold`) |
 | `make final-report`, `picture`, `handoff`, `handoff-check` | timing per mode and corner, the layout picture, the hand-off views and their read-back |
 | `make trunk-report`, `final-checks` | trunk and tree budgets after the clock stage, and the own checks (four-state reset, SLVT share, shift simulation, idle power, wake, trunk report); on a layout with spare cells, `SCAN_SPARES` names the spare list that the shift simulation takes |
@@ -140,6 +164,8 @@ command, `make ci`.
 | `make eco-src`, `eco1`, `eco1-checks`, `eco1-handoff`, `eco1-handoff-check` | ECO 1: the patched copy in `build/eco/src`, its stages to GDS (`eco1-synth`, `eco1-cells`, `eco1-clock-scan`, `eco1-route` and on), own checks, hand-off views and read-back |
 | `make eco-mutants`, `eco-probes`, `eco-early` | the patched copy's cases and sign-off groups, its probe bench, `signoff run --early` on its synthesis |
 | `make eco1-picture` | the ECO's routed picture with its cells and changed nets |
+| `make spare`, `spare-checks`, `spare-handoff`, `spare-handoff-check`, `spare-picture` | the spare cells to GDS in `build/spare/flow/` (`spare-route`, `spare-fill`, `spare-final`, `spare-timing`, `spare-trunk-report`, and the read-path check), the own checks with the spare list, hand-off views and read-back, and the picture with the spares and tie nets |
+| `make eco2-src`, `eco2-mutants`, `eco2-probes`, `eco2-synth`, `eco2-early` | ECO 2: its copy in `build/eco2/src` (both patches), the copy's cases and sign-off groups, its probe bench, its synthesis and `signoff run --early` on it (all in CI) |
 | `make hold-classes`, `unit-cells` | hold misses sorted by what the two clocks share, cells per unit |
 
 Each flow stage reruns only when the content of its inputs changes, and repeats exactly at its
