@@ -89,8 +89,11 @@ within 30 ps of failing, on ``spare_06``, ``spare_16`` and the read island (the 
 read register's clock leaf). Those nets' wires, listed from ECO 1's timing, now widen by 0.05 um
 into obstructions for the tie route, and the check on the result found none.
 
-The shift simulation takes the spare list and passes: 3,630 scan flops matched with the chains and
-the list by name. The four-state reset run cannot take the layout's netlist, since it finds the
+Sign-off passed 30 checks, the last run with the level's row in the record. The shift simulation
+takes the spare list and passes: 3,630 scan flops matched with the chains and the list by name.
+Idle power (6.93% of full load, leakage of the spares in it) and wake (1.992 to 2.043 cycles) first
+failed on 400 drivers without parasitics, 36 of them ECO 1's and 364 the spares' open outputs;
+the two checks now take the spare list and count those outputs apart. The four-state reset run cannot take the layout's netlist, since it finds the
 reset flops by the synthesized cells' names, so the spare level runs it on ECO 1's synthesis.
 
 Not run or not checked

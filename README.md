@@ -29,15 +29,15 @@ off with the configuration and patch of commit 5cb6993. Run R13 (`runs/r13_relea
 `make signoff` from a clean clone of commit 3ae12f7, made both databases again byte for byte.
 `rdc_spare`'s figures come from run S01 (`runs/s01_spare.rst`), the spare stage of commit
 9899f06 on a rebuilt build of release 1.3 whose base and ECO 1 databases came out equal to R13's,
-signed off with the configuration of commit d82606a. Later commits add ECO 2's patch and checks,
-but change neither the RTL nor the stages or sign-off configuration of the three levels.
+signed off with the configuration and record of commit d82606a. Later commits change documents
+only.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
 target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at that level.
 
 | target | limit | `rdc` | `rdc_eco1` | `rdc_spare` | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13) | 28 checks (E02), 29 with `--release`; 30 (R13) | 29 checks (S01) | `signoff run`, and `--release` |
+| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13) | 28 checks (E02), 29 with `--release`; 30 (R13) | 30 checks (S01) | `signoff run`, and `--release` |
 | func setup; hold (SS / TT / FF) | no negative slack | +8.6 / +218.6 / +267.6; +23.8 / +12.0 / +5.9 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | `slack` |
 | shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.8 (R13); +15.8 / +9.7 / +5.3 ps | +4,481.7; +15.7 / +9.7 / +5.2 ps | `slack` |
 | slew, capacitance, fanout | Liberty's limits | no pin over | pass | pass | `electrical` |
@@ -48,8 +48,8 @@ target with a figure or a pass is met. A bare "pass" is a check passed in sign-o
 | DRC | no class beyond a stock block's | none beyond a stock block's in the windows drawn; no V1 corner spacing on the whole die (F02) | pass | pass | `drc`, `runs/drc_v1_study.rst` |
 | routing, LVS | no marker, no open or short | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | `routing`, `lvs` |
 | cells added, moved, removed; nets rerouted | the level's bounds: 57, 0, 0; 807 (`rdc_eco1`), 390, 0, 0; 26 (`rdc_spare`) |  | 57, 0, 0; 682 | 390, 0, 0; 26 (the tie nets) | `frozen`, `goals` |
-| idle power | 15% of full load | 6.92% (SRAMs left out) | 6.93% | see the run record | `make idle-power` (TT) |
-| wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 | see the run record | `make wake-netlist` (SS) |
+| idle power | 15% of full load | 6.92% (SRAMs left out) | 6.93% | 6.93%, the spares' leakage in it | `make idle-power` (TT) |
+| wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 | 1.992 to 2.043 | `make wake-netlist` (SS) |
 | SLVT share | 25% | 0% | 0% | 0% | `make slvt-final` |
 | four-state reset (D1) | no control output unknown | pass | pass | pass (on ECO 1's synthesis) | `make reset-sim` |
 | scan | every flop on a shifting chain | 8 chains of 446 to 447 flops, 8 lock-up latches; shift simulation passes | chains 4 and 5 at 449; shift simulation passes | as `rdc_eco1`; 52 unused spare flops tied; shift simulation passes | `make scan-sim-final` |
