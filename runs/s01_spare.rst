@@ -101,6 +101,7 @@ Not run or not checked
 
 - The E6 trial of ECO 2 ran on the database of the first route, not on this run's. Its figures
   are in the README.
-- ``make spare-handoff`` and ``spare-handoff-check`` were not run.
+- ``make spare-handoff-check`` passed every row on this build (no model optimistic, at most
+  0.001 ps pessimistic), but ``signoff run --release`` was not run.
 - The spares' own inputs other than a flop's clock and scan enable are not checked by the shift
   simulation; the stage ties all of them, and sign-off's ``structure`` judged the netlist.

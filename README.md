@@ -58,7 +58,7 @@ target with a figure or a pass is met. A bare "pass" is a check passed in sign-o
 | size | about 35,000 cells (FIR_TAPS 10), at most 70,000 | 34,059 synthesized, 37,078 placed | 34,131 synthesized, 37,135 placed | 34,131 synthesized, 37,525 placed (390 spares and ties) | `size`, `placement` |
 | outline | 2:1, 53% at the start, 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% | kept (`frozen`) | kept (`frozen`) | `goals`, `scripts/check_floorplan.py` |
 | coverage; mutants | 90% lines and branches; 85% and 70% | 99.5% and 99.0%; 90% and 85% | pass | pass | `coverage`, `mutants` |
-| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | not run | `make handoff-check`, `eco1-handoff-check` |
+| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic (S01's build) | `make handoff-check`, `eco1-handoff-check` |
 
 Limits without "at least" are upper bounds.
 
@@ -82,9 +82,9 @@ Closed, with each fix in `doc/releases.rst`:
 Open:
 
 - `rdc_spare` is not released. Release 1.4 needs one `make signoff` of the three levels from a
-  clean checkout, started early in a session (about 3 h 10 min), with `make spare-handoff`,
-  `spare-handoff-check` and `signoff run signoff/rdc_spare.toml --release`. None of those has
-  been run on this level.
+  clean checkout, started early in a session (about 3 h 10 min), then `make spare-handoff`,
+  `spare-handoff-check` and `signoff run signoff/rdc_spare.toml --release`. On S01's build the
+  hand-off views passed their read-back; the clean run and `--release` have not been run.
 - Finding E6 (the read path that ECO 2's bits join): a trial of ECO 2's metal-only stage on the
   spares closed func SS setup at +2.4 ps, but on the database of the spare stage's first route,
   not on S01's, and the trial's stage is not yet in this repository. It must run again on the
