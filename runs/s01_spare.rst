@@ -96,6 +96,11 @@ failed on 400 drivers without parasitics, 36 of them ECO 1's and 364 the spares'
 the two checks now take the spare list and count those outputs apart. The four-state reset run cannot take the layout's netlist, since it finds the
 reset flops by the synthesized cells' names, so the spare level runs it on ECO 1's synthesis.
 
+``make signoff`` then ran on the same build with every stage up to date, so that only its sign-off
+lanes worked: ``rdc`` (29 checks) and its own checks beside ``make eco1``, then ``rdc_eco1``
+(30) and its own checks beside ``make spare``, then ``rdc_spare`` (30) and its own checks. All
+passed, with no "overriding recipe" warning, in 42 min 26 s at 4 cores a sign-off run.
+
 Not run or not checked
 ----------------------
 
