@@ -242,7 +242,7 @@ Each copy's ``sclk_rst_n`` is counted in cycles of that copy's sclk.
        ERROR until BRIDGE_STATUS.SCLK_READY is 1. The SRAMs keep their contents, the capture
        banks are free and the staging register is empty.
    * - ``hclk_rst_n``
-     - not specified
+     - 2 hclk cycles
      - Every AHB access gets ERROR and ``irq`` is 0. From the second cycle of the synchronized
        reset ``ahb_hresp`` is held at 1, so the fabric must not read it outside a data phase.
        Sectors run on.
@@ -250,7 +250,7 @@ Each copy's ``sclk_rst_n`` is counted in cycles of that copy's sclk.
        From the fourth edge the hclk registers answer, and bridged accesses do once
        SCLK_READY is 1.
    * - ``refclk_rst_n``
-     - not specified
+     - 4 refclk cycles
      - A running zone measurement is abandoned, and every ZONE_CTRL write gets ERROR.
      - ZONE_CTRL writes get ERROR until BRIDGE_STATUS.REFCLK_READY is 1.
 

@@ -205,10 +205,14 @@ AHB-Lite slave
 --------------
 
 The slave accepts single transfers and the beats of any burst alike (NONSEQ and SEQ), 32-bit
-(``ahb_hsize`` = 2) and word aligned. Every other size, an unaligned address, an address outside
-the map, and the cases listed under "Refused accesses" get a two-cycle ERROR response:
-``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. Writes to read-only registers are
-ignored with OKAY. Reads of write-only fields and of every bit that no table names return 0.
+(``ahb_hsize`` = 2) and word aligned. A transfer of any other size, to an unaligned address, to
+an address outside the map or to a coefficient-store address with w = 3, and any write to
+capture memory, get a two-cycle ERROR response with no wait state: ``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high. So do the accesses that section "Resets" refuses and bridged
+accesses while LOCKED is 1. A read of a capture bank that is not FULL, a refused commit (see
+"Coefficient store") and an access to 0x118 or 0x11C get the same ERROR after the bridge's wait
+states. Writes to read-only registers are ignored with OKAY. Reads of write-only fields and of
+every bit that no table names return 0.
 
 Transfers to the hclk registers complete with no wait state. Transfers to the sclk registers and
 to both memories cross to ``sclk`` through the bridge and complete with wait states. A bridged
@@ -239,7 +243,8 @@ Address map
      - ``sclk``, bridged
 
 Half h = 0 is bits 31:0 of the 64-bit word and h = 1 bits 63:32. A coefficient-store address
-with w = 3, every other address, and any write to capture memory get ERROR.
+with w = 3, every other address, and any write to capture memory get ERROR. Offsets 0x118 and
+0x11C name no register, and accesses to them get ERROR after the bridge's wait states.
 
 hclk registers
 ~~~~~~~~~~~~~~
@@ -279,7 +284,8 @@ hclk registers
      - ZONE_WINDOW
      - RW
      - 0x0000_0040
-     - [15:0] measurement window in ``refclk`` cycles (0 is taken as 1)
+     - [15:0] measurement window in ``refclk`` cycles (0 is taken as 1), read when a measurement
+       starts, so a write during a measurement applies to the next one
    * - 0x014
      - ZONE_CTRL
      - RW
@@ -301,11 +307,18 @@ hclk registers
        three ``hclk`` cycles, SCLK_READY reads 0 until four ``sclk`` plus four ``hclk`` cycles after
        the pin rises and reads 1 from six ``sclk`` plus six ``hclk`` cycles after it (with ``sclk``
        at 941.18 ps, from the sixth or seventh ``hclk`` edge after the rise). After a shorter pulse
-       it reads 1 at the latest nine ``sclk`` plus nine ``hclk`` cycles after the pin fell.
+       it reads 1 at the latest nine ``sclk`` plus nine ``hclk`` cycles after the pin fell. The
+       hclk half learns of the reset from the sclk half, so with ``sclk`` running SCLK_READY falls
+       at the latest three ``sclk`` plus three ``hclk`` cycles after the pin falls, and may read 1
+       until then, also after a pulse of the least width has ended. With ``sclk`` stopped the
+       reset does not act, SCLK_READY stays 1 and a bridged access ends in the time-out. The
+       reset acts once ``sclk`` runs with the pin still low.
 
 CTRL reaches the ``sclk`` domain through two-flop synchronizers, so a change takes effect within
 four ``sclk`` cycles after the write completes. ADAPT_EN and CAPTURE_EN are taken at each sector
-start and hold for that sector.
+start and hold for that sector. Each bit has its own synchronizer, so a write that changes
+ADAPT_EN and CAPTURE_EN within four ``sclk`` cycles of a sector start may reach that start with
+one bit old and the other new.
 
 sclk registers
 ~~~~~~~~~~~~~~
@@ -344,7 +357,8 @@ sclk registers
      - RO
      - 0
      - [8:0] words in bank 0, [24:16] words in bank 1 (0 to 256); a bank's count restarts at
-       0 when a capture into it starts and grows with each word
+       0 at the start of each sector that captures into it, even one with no valid group, and
+       grows with each word
    * - 0x114
      - LOOP_STATUS
      - RO
@@ -377,7 +391,8 @@ first valid group, and the capture stops after 256 words or at the end of the se
 comes first. If the bank then holds at least one word, it becomes FULL, CAPTURE_WORDS gives its
 count, CAPTURE_DONE is raised and NEXT toggles. A sector that had no valid group leaves the bank
 free, NEXT unchanged and raises nothing. If bank NEXT is still FULL at the sector start,
-OVERRUNS counts up, CAPTURE_OVERRUN is raised, the sector captures nothing and NEXT stays.
+OVERRUNS counts up, CAPTURE_OVERRUN is raised, the sector captures nothing and NEXT stays. A
+sector with CAPTURE_EN 0 captures nothing and counts no overrun.
 
 Interrupts
 ~~~~~~~~~~
@@ -397,9 +412,11 @@ Where requests meet
    * - firmware access and sector load or write-back on the coefficient store
      - the sector controller goes first; the firmware access waits and then completes with its
        normal response
-   * - firmware commit of set s while a sector on set s runs (from its load to its write-back)
+   * - accepted firmware commit of set s while a sector on set s runs (from its load to its
+       write-back)
      - the commit is written, and that sector's write-back is cancelled, so the firmware's set
-       stands; the running sector keeps the values it loaded
+       stands; the running sector keeps the values it loaded. A refused commit writes nothing
+       and cancels nothing
    * - firmware commit of set s in the cycle of the write-back of s
      - the write-back goes first and the firmware commit is written after it, so the firmware's
        set stands
@@ -429,9 +446,10 @@ Resets
 
 Each reset returns its own domain to the reset state and leaves the other domains running.
 Every port that a domain serves refuses transfers while that domain is in reset, and each half
-of a crossing stays cleared until the other half has seen it clear. Each half also stays
-cleared while it sees the other domain's reset pin low, so that a short reset of one domain at
-power-up cannot end the clearing before the other domain has left its unknown state.
+of a crossing stays cleared until the other half has seen it clear. Each half also keeps its
+clear request raised while it sees the other domain's reset pin low, so that a short reset of
+one domain at power-up cannot end the clearing before the other domain has left its unknown
+state.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +459,13 @@ power-up cannot end the clearing before the other domain has left its unknown st
      - after it ends
    * - ``sclk_rst_n`` (least width 4 ``sclk`` cycles)
      - ``det_valid`` 0, ``det_sample`` 0, ``afe_pi_code`` 0x00, ``afe_vga_code`` 0x80; every
-       regional clock runs; bridged AHB accesses get ERROR; hclk registers answer normally
+       regional clock runs; bridged AHB accesses get ERROR once SCLK_READY has fallen (see
+       BRIDGE_STATUS); hclk registers answer normally
      - no sector starts until the read gate has been sampled 0 and then 1; bridged accesses get
        ERROR until the crossing has been cleared on both sides (BRIDGE_STATUS.SCLK_READY); the
        coefficient and capture SRAMs keep their contents, but the capture banks are all free,
        NEXT is 0, and the staging register is empty
-   * - ``hclk_rst_n``
+   * - ``hclk_rst_n`` (least width 2 ``hclk`` cycles)
      - every AHB access gets ERROR; ``irq`` 0; from the second cycle of the synchronized reset
        ``ahb_hresp`` is held at 1 and ``ahb_hreadyout`` is 1 except in the first cycle of an
        ERROR response, so a master must not read ``ahb_hresp`` outside a data phase
@@ -454,9 +473,11 @@ power-up cannot end the clearing before the other domain has left its unknown st
        the pin rises gets ERROR; from the fourth edge the hclk registers are served, and bridged
        accesses once SCLK_READY is 1; the sclk side drops any request that was in flight, so
        nothing is written twice
-   * - ``refclk_rst_n``
-     - a running zone measurement is abandoned (BUSY 0, DONE 0); every ZONE_CTRL write gets
-       ERROR (the write data is not known in the address phase)
+   * - ``refclk_rst_n`` (least width 4 ``refclk`` cycles)
+     - REFCLK_READY falls at the latest three ``refclk`` plus three ``hclk`` cycles after the pin
+       falls, and every ZONE_CTRL write gets ERROR from then on (the write data is not known in
+       the address phase); a start accepted before then is abandoned (BUSY 0, DONE 0, no
+       ZONE_DONE)
      - ZONE_CTRL writes get ERROR until REFCLK_READY is 1, which also waits for the sclk side
        to have seen the window closed
 
@@ -481,4 +502,5 @@ A write of ZONE_CTRL[0] = 1 starts a window of ZONE_WINDOW ``refclk`` cycles. Th
 domain counts its cycles while the window, synchronized into ``sclk``, is open, and the count
 then reaches ZONE_COUNT as qualified data, with DONE set and ZONE_DONE raised. With ``sclk`` at
 941.18 ps and ``refclk`` at 20 ns, a window of W cycles counts 21.25 W cycles within two cycles.
-A start while BUSY is ignored.
+A start while BUSY is ignored. An ``hclk_rst_n`` abandons a running measurement, and its result
+is dropped and raises no ZONE_DONE.

@@ -372,8 +372,8 @@ At the end, with the read gate sampled 0 at edge j: END from j+1, the write-back
 (END, eleventh cycle), the SRAM input registers at j+12, the SRAM write at j+13, and IDLE at
 j+15. The last valid group's LMS update is at j+9 and its phase-code update at j+11, so every
 stage has drained before the write-back data is taken. A write-back is due when ADAPT_EN was set
-at the start, at least one group of the sector was valid, and no firmware commit to the sector's
-set arrived between its start and its write-back strobe.
+at the start, at least one group of the sector was valid, and no accepted firmware commit to the
+sector's set arrived between its start and its write-back strobe.
 
 Clocks, gating and resets
 -------------------------
