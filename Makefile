@@ -42,12 +42,12 @@ include flow/route.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-# ECO 1, the loop status flags
-# The frozen sources stay as they are; the patch applies to a copy whose
+# ECO 1, the loop status flags and the zone start mend
+# The frozen sources stay as they are; the patches apply in order to a copy whose
 # design description names its own files, and the ECO's stages work on the
 # base build's final database.
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCH := eco/loop_status.patch
+ECO_PATCH := eco/loop_status.patch eco/zone_start.patch
 ECO_SIGNOFF_CONFIG := signoff/rdc_eco1.toml
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/* model/*.py) $(shell find tests doc -type f 2>/dev/null)
 
@@ -61,7 +61,7 @@ $(BUILD)/eco/src.stamp: FORCE
 $(ECO_SRC)/design.json: $(BUILD)/eco/src.stamp
 	@echo "$(ECO_SRC)"; rm -rf $(ECO_SRC) $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && \
 	  cp --parents $(ECO_SOURCES) $(ECO_SRC).new/ && \
-	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC).new < $(ECO_PATCH) && \
+	  for patch in $(ECO_PATCH); do patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; done && \
 	  mv $(ECO_SRC).new $(ECO_SRC)
 
 ECO1_SRC := $(ECO_SRC)

@@ -21,6 +21,13 @@ configuration work on that copy.
      - the frozen sources
      - ``build/eco/src`` (``eco-src``)
      - ``rdc_eco1``
+   * - ``zone_start.patch``
+     - the zone start mend: a ZONE_CTRL start answered OKAY sets BUSY and clears DONE whatever
+       REFCLK_READY shows at its data phase, with the bench case that sweeps a start across a
+       refclk reset
+     - ECO 1's copy
+     - ``build/eco/src`` (``eco-src``), after ``loop_status.patch``
+     - ``rdc_eco1``
    * - ``gain_status.patch``
      - ECO 2, the gain loop flags in LOOP_STATUS[29:28], with the bench, model, cases and
        documents that go with them
@@ -32,26 +39,27 @@ ECO 1's copy
 ------------
 
 ``make eco-src`` copies the frozen sources to ``build/eco/src`` and applies
-``loop_status.patch``. The patch names that folder in the copy's design description and in the
+``loop_status.patch``, then ``zone_start.patch``. The patch names that folder in the copy's design description and in the
 bench's case folder, so the copy runs from the project's root like the frozen design. ECO 1's
 stages (``flow/eco1.mk``) synthesize it and work on the base's routed database.
 
 ECO 2's copy
 ------------
 
-ECO 2 must leave ECO 1 alone: a second patch on ``build/eco/src`` would change ECO 1's
+ECO 2 must leave ECO 1 alone: a further patch on ``build/eco/src`` would change ECO 1's
 synthesis and so rebuild ``rdc_eco1`` with the gain flags in it. ``make eco2-src``
 (``flow/eco2_src.mk``) therefore makes a copy of its own in ``build/eco2/src``. It copies the
-frozen sources as ``eco-src`` does, applies ``loop_status.patch`` with ``build/eco/src`` replaced
-by ``build/eco2/src`` in the patch text, and then applies ``gain_status.patch``. Since
+frozen sources as ``eco-src`` does, applies ``loop_status.patch`` and ``zone_start.patch`` with
+``build/eco/src`` replaced by ``build/eco2/src`` in the patch text, and then applies
+``gain_status.patch``. Since
 ``gain_status.patch`` is written against that ECO 1 copy, it holds no hunk of ECO 1. It leaves
 the design description as ECO 1 has it, because the bench already has its twelve runs, so the
 gain flags' case is played by the ``loop_flags`` run after its own case. ``eco2-mutants``,
 ``eco2-probes``, ``eco2-synth`` (the base's synthesis script, into ``build/eco2/flow/synth.v``)
 and ``eco2-early`` work on this copy, and CI runs them after ECO 1's targets.
 
-Compared with ECO 1's synthesis by the random signatures that ECO 1's cell stage uses, ECO 2's
-keeps every register of ECO 1 under its name, adds ``gain_sat`` and ``last_gain_sat``, and
+Compared with ECO 1's synthesis before the zone start mend, by the random signatures that ECO
+1's cell stage uses, ECO 2's keeps every register of ECO 1 under its name, adds ``gain_sat`` and ``last_gain_sat``, and
 changes no register input but ``s_rsp_rdata[29:28]``. The names matter, so the flags are
 written in the timing loop: with ``valid9`` passed to the gain loop through a port, its register
 took the gain loop's name and every cone behind it compared as changed. The new cones take 31

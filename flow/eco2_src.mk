@@ -2,7 +2,7 @@
 # Included by the top-level Makefile after ECO 1's part and the ci target;
 # it reads ECO 1's ECO_SOURCES and ECO_PATCH.
 
-# The copy takes ECO 1's patch with that patch's folder replaced by this
+# The copy takes ECO 1's patches with their folder replaced by this
 # one's, then its own patch, which is written against ECO 1's copy. ECO 1's
 # copy in build/eco/src is left alone.
 ECO2_SRC := $(BUILD)/eco2/src
@@ -20,7 +20,9 @@ $(BUILD)/eco2/src.stamp: FORCE
 $(ECO2_SRC)/design.json: $(BUILD)/eco2/src.stamp
 	@echo "$(ECO2_SRC)"; rm -rf $(ECO2_SRC) $(ECO2_SRC).new && mkdir -p $(ECO2_SRC).new && \
 	  cp --parents $(ECO_SOURCES) $(ECO2_SRC).new/ && \
-	  sed 's|build/eco/src|$(ECO2_SRC)|g' $(ECO_PATCH) | patch -p1 -s -f --no-backup-if-mismatch -d $(ECO2_SRC).new && \
+	  for patch in $(ECO_PATCH); do \
+	    sed 's|build/eco/src|$(ECO2_SRC)|g' $$patch | patch -p1 -s -f --no-backup-if-mismatch -d $(ECO2_SRC).new || exit 1; \
+	  done && \
 	  patch -p1 -s -f --no-backup-if-mismatch -d $(ECO2_SRC).new < $(ECO2_PATCH) && \
 	  mv $(ECO2_SRC).new $(ECO2_SRC)
 
