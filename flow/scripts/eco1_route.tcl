@@ -60,7 +60,16 @@ foreach net $nets {
 }
 set nets $rebuilt
 global_route -end_incremental
-set unguided [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : [$net getName]}}]
+
+# A base gate whose loads all moved to new cells keeps its output net with
+# the driver alone. Such a net gets no guides and needs no wires.
+set unguided {}
+foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
 if {[llength $unguided]} {
     error "eco1_route: [llength $unguided] changed nets without guides: [lrange $unguided 0 9]"
 }
