@@ -28,16 +28,33 @@ head -1 "$spef" | grep -q '^\*SPEF' || fail "$spef is not a SPEF file"
 mkdir -p "$out"
 rm -f "$out"/*.saif* "$out"/*.pins "$out"/*.vcd "$out"/power_*.txt "$out"/sim.log
 
-# Typical corner libraries
+# Slow corner libraries
+# The target holds at SS, 0.63 V and 100 C, so every cell library must state
+# those conditions.
+corner_volts=0.63
+corner_celsius=100
+corner="SS $corner_volts V $corner_celsius C"
+
+lib_value() {
+  zcat -f "$2" | awk -v key="$1" '$1 == key { gsub(/[;"]/, "", $3); print $3; exit }' || true
+}
+
 libs=()
 for vt in L R SL; do
-  for family in AO_${vt}VT_TT_nldm_211120.lib.gz INVBUF_${vt}VT_TT_nldm_220122.lib.gz OA_${vt}VT_TT_nldm_211120.lib.gz \
-                SIMPLE_${vt}VT_TT_nldm_211120.lib.gz SEQ_${vt}VT_TT_nldm_220123.lib; do
+  for family in AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz \
+                SIMPLE_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib; do
     lib=$platform/lib/NLDM/asap7sc7p5t_$family
     [ -f "$lib" ] || fail "no library $lib"
+    volts=$(lib_value nom_voltage "$lib")
+    celsius=$(lib_value nom_temperature "$lib")
+    awk -v volts="$volts" -v celsius="$celsius" -v corner_volts=$corner_volts -v corner_celsius=$corner_celsius \
+      'BEGIN { exit !(volts == corner_volts && celsius == corner_celsius) }' \
+      || fail "$lib is characterized at ${volts:-no} V and ${celsius:-no} C, not at $corner"
     libs+=("$lib")
   done
 done
+
+# The SRAM model has a typical view only.
 libs+=("$platform/lib/NLDM/fakeram_256x64.lib")
 [ -f "${libs[-1]}" ] || fail "no library ${libs[-1]}"
 
@@ -86,7 +103,7 @@ python3 scripts/power_saif.py --netlist "$netlist" --vcd "$out/workload.vcd" --s
 echo "activity in $((SECONDS - start)) s"
 rm -f "$out/workload.vcd"
 
-# Power at the typical corner
+# Power at the slow corner
 # The SRAM macros have a budget of their own and are left out of both figures.
 cat > "$out/power.tcl" << EOF
 suppress_msg 1212
@@ -124,12 +141,12 @@ echo "power in $((SECONDS - start)) s"
 
 # A judged failure exits with 3, after its own line.
 verdict=0
-python3 - "$out" $limit_pct "$spares" << 'EOF' || verdict=$?
+python3 - "$out" $limit_pct "$spares" "$corner" << 'EOF' || verdict=$?
 import json
 import re
 import sys
 
-out, limit = sys.argv[1], float(sys.argv[2])
+out, limit, corner = sys.argv[1], float(sys.argv[2]), sys.argv[4]
 # The listed spares' outputs are open by design and carry no parasitics.
 open_outputs = 0
 if sys.argv[3]:
@@ -185,13 +202,14 @@ for window in ("idle", "load"):
           f"SRAMs {macro * 1e3:.3f} mW (left out)")
 
 ratio = 100.0 * figures["idle"] / figures["load"]
+print(f"corner {corner}")
 print(f"idle_mw {figures['idle']:.3f}")
 print(f"load_mw {figures['load']:.3f}")
 print(f"idle_ratio_pct {ratio:.2f}")
 if ratio > limit:
-    print(f"IDLE POWER FAIL idle is {ratio:.2f}% of load, limit {limit:g}%")
+    print(f"IDLE POWER FAIL target missed: idle is {ratio:.2f}% of full load at {corner}, limit {limit:g}%")
     sys.exit(3)
-print("IDLE POWER PASS")
+print(f"IDLE POWER PASS idle is {ratio:.2f}% of full load at {corner}, limit {limit:g}%")
 EOF
 [ $verdict -eq 3 ] && exit 1
 [ $verdict -eq 0 ] || fail "the power reports could not be read"
