@@ -52,8 +52,6 @@ for name in ENDPOINTS:
 trunk = value("trunk latency, pin to endpoint (late)")
 spread = value("endpoint arrival spread (late)")
 insertion = value("insertion, pin to any sink (late)")
-register_skew = value("skew over the registers (midpoint)")
-sink_skew = value("skew over all sinks")
 sinks = re.search(r"^(\d+) sclk sinks \((\d+) SRAMs\)", text, re.M)
 complete = len(lates) == len(ENDPOINTS)
 check("trunk latency", trunk is not None and complete and abs(trunk - max(lates.values())) <= 0.05,
@@ -62,10 +60,23 @@ check("endpoint spread", spread is not None and complete and abs(spread - (max(l
       f"{shown(spread)}, from the rows {shown(max(lates.values()) - min(lates.values()) if complete else None)}")
 check("sclk insertion", insertion is not None and complete and insertion >= max(lates.values()),
       f"{shown(insertion)} over {sinks.group(1) if sinks else 'an unstated number of'} sinks")
-check("skew over all sinks", sink_skew is not None,
-      shown(sink_skew) if sink_skew is not None else
-      f"not given; the report has skew over the registers only ({shown(register_skew)}), "
-      f"leaving out the {sinks.group(2) if sinks else 'unstated number of'} SRAM clock pins")
+
+# Skew over the register pairs, late against early with CRPR
+for sense, sides, sign in (("setup", ("late", "early"), -1), ("hold", ("early", "late"), 1)):
+    budget = value(f"{sense} skew over register pairs")
+    pair = re.search(rf"^{sense} skew, register pairs: {NUMBER} = launch {NUMBER} \({sides[0]}\) - "
+                     rf"capture {NUMBER} \({sides[1]}\) [-+] CRPR {NUMBER}$", text, re.M)
+    if budget is None or not pair:
+        check(f"{sense} skew", False, f"budget line {'missing' if budget is None else shown(budget)}, "
+              f"worst pair {'given' if pair else 'missing or unparsable'}")
+        continue
+    skew, launch, capture, crpr = map(float, pair.groups())
+    check(f"{sense} skew", abs(abs(skew) - budget) <= 0.05 and abs(launch - capture + sign * crpr - skew) <= 0.15,
+          f"{shown(budget)}, worst pair {launch:.1f} - {capture:.1f} {'+' if sign > 0 else '-'} CRPR {crpr:.1f} ps")
+covered = re.search(r"^(\d+) register checks over (\d+) sclk sinks \((\d+) SRAMs\)", text, re.M)
+check("skew over all sinks", bool(covered and sinks and covered.group(2, 3) == sinks.group(1, 2)),
+      f"pairs over {covered.group(2)} sinks ({covered.group(3)} SRAMs) of {sinks.group(1) if sinks else 'unstated'}"
+      if covered else "no count of the sinks the pairs cover")
 
 result = re.search(r"^result: (.*)$", text, re.M)
 lines.append("")
