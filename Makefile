@@ -101,7 +101,7 @@ BASE_MADE = -o $(FLOW_DIR)/final.odb -o $(FLOW_DIR)/final.gds -o $(FLOW_DIR)/tru
 .PHONY: signoff-rdc signoff-rdc_eco1 signoff-rdc_spare
 
 signoff:
-	$(MAKE) gds final-report
+	$(MAKE) gds final-report $(FLOW_DIR)/trunk_report_final.txt
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(MAKE) signoff-rdc > $(BUILD)/signoff/rdc_lane.log 2>&1 & base=$$!; \
 	$(MAKE) eco1 $(BASE_MADE) || status=1; \
