@@ -150,7 +150,7 @@ $$(ECO1_DIR)/$(1)_timing.txt: $$(ECO1_DIR)/$(1).spef $$(FLOW_SCRIPTS)/report_fin
 endef
 $(foreach stage,route hold final,$(eval $(call eco1_timing,$(stage))))
 
-# Fill of the sites that the new cells left free
+# Fill, taken out by the route stage for the hold stages
 $(ECO1_DIR)/fill.stamp: $(ECO1_DIR)/hold_timing.txt $(ECO1_SRC)/design.json FORCE
 	@$(call stamp,$(ECO1_DIR)/hold.odb $(FLOW_SCRIPTS)/eco1_fill.tcl $(FLOW_SCRIPTS)/flow_setup.tcl,$(FILL_CELLS))
 

@@ -1,8 +1,7 @@
-# rdc ECO 1: fill of the sites that the new cells left free
+# rdc ECO 1: fill, taken out by the route stage
 source $::env(FLOW_SCRIPTS)/flow_setup.tcl
 read_db $::env(ECO1_IN)
 
-# The base fillers stay, so only the free sites are filled.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_supply_pins

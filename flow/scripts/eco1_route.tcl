@@ -152,4 +152,7 @@ puts "eco1_route: [llength $open] nets without wires"
 if {[llength $open]} {
     error "eco1_route: [llength $open] nets without wires: [lrange $open 0 9]"
 }
+# The hold stages put delay cells beside register pins anywhere in the core,
+# and the base's fillers leave them no site. The fill stage puts fillers back.
+remove_fillers
 write_db $::env(ECO1_OUT)
