@@ -122,13 +122,15 @@ $(foreach stage,route hold_shift hold,$(eval $(call eco1_extract,$(stage))))
 
 define eco1_hold
 $$(ECO1_DIR)/$(2).stamp: $$(ECO1_DIR)/$(1).odb $$(ECO1_SRC)/design.json FORCE
-	@$$(call stamp,$$(ECO1_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco_hold.tcl $$(FLOW_SCRIPTS)/eco_route.tcl $$(FLOW_SCRIPTS)/eco_extract.tcl \
-	  $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
-	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_CELLS) $$(GRT_SETTINGS) $$(DRT_END_ITERATION) $$(ECO_ROUTE_SETTINGS))
+	@$$(call stamp,$$(ECO1_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco1_hold.tcl $$(FLOW_SCRIPTS)/eco_hold.tcl $$(FLOW_SCRIPTS)/eco_route.tcl \
+	  $$(FLOW_SCRIPTS)/eco_extract.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
+	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_CELLS) $$(GRT_SETTINGS) $$(DRT_END_ITERATION) $$(ECO_ROUTE_SETTINGS) \
+	  $$(ECO1_PADDING))
 
 $$(ECO1_DIR)/$(2).odb: $$(ECO1_DIR)/$(2).stamp $$(ECO1_DIR)/$(1).spef
 	@echo "$$@"; $$(ECO_ENV) FLOW_OUT=$$(ECO1_DIR) ECO_IN=$$(ECO1_DIR)/$(1) ECO_OUT=$$(ECO1_DIR)/$(2) ECO_MODE=$(3) \
-	  ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' $$(OPENROAD) $$(FLOW_SCRIPTS)/eco_hold.tcl > $$(ECO1_DIR)/$(2).log 2>&1 || \
+	  ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' ECO1_PADDING=$$(ECO1_PADDING) $$(OPENROAD) $$(FLOW_SCRIPTS)/eco1_hold.tcl \
+	  > $$(ECO1_DIR)/$(2).log 2>&1 || \
 	  { tail -20 $$(ECO1_DIR)/$(2).log; exit 1; }
 	@grep -E '^eco_hold:|Number of violations' $$(ECO1_DIR)/$(2).log | tail -6
 endef
