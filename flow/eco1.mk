@@ -125,14 +125,19 @@ $$(ECO1_DIR)/$(2).stamp: $$(ECO1_DIR)/$(1).odb $$(ECO1_SRC)/design.json FORCE
 	@$$(call stamp,$$(ECO1_DIR)/$(1).odb $$(FLOW_SCRIPTS)/eco1_hold.tcl $$(FLOW_SCRIPTS)/eco_hold.tcl $$(FLOW_SCRIPTS)/eco_route.tcl \
 	  $$(FLOW_SCRIPTS)/eco_extract.tcl $$(FLOW_SCRIPTS)/flow_setup.tcl $$(SDC_FUNC) $$(SDC_SHIFT),\
 	  $$(SLOW_LIBS) $$(FAST_LIBS) $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_CELLS) $$(GRT_SETTINGS) $$(DRT_END_ITERATION) $$(ECO_ROUTE_SETTINGS) \
-	  $$(ECO1_PADDING))
+	  $$(ECO1_PADDING) $$(ECO1_ROUTE_HALO) $$(ECO1_ROUTE_ATTEMPTS))
 
+# Each attempt is a session of its own; status 3 asks for another one.
 $$(ECO1_DIR)/$(2).odb: $$(ECO1_DIR)/$(2).stamp $$(ECO1_DIR)/$(1).spef
-	@echo "$$@"; $$(ECO_ENV) FLOW_OUT=$$(ECO1_DIR) ECO_IN=$$(ECO1_DIR)/$(1) ECO_OUT=$$(ECO1_DIR)/$(2) ECO_MODE=$(3) \
-	  ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' ECO1_PADDING=$$(ECO1_PADDING) $$(OPENROAD) $$(FLOW_SCRIPTS)/eco1_hold.tcl \
-	  > $$(ECO1_DIR)/$(2).log 2>&1 || \
-	  { tail -20 $$(ECO1_DIR)/$(2).log; exit 1; }
-	@grep -E '^eco_hold:|Number of violations' $$(ECO1_DIR)/$(2).log | tail -6
+	@echo "$$@"; rm -f $$(ECO1_DIR)/$(2)_extra.txt $$(ECO1_DIR)/$(2)_*.log; \
+	for attempt in $$$$(seq $$(ECO1_ROUTE_ATTEMPTS)); do \
+	  status=0; $$(ECO_ENV) FLOW_OUT=$$(ECO1_DIR) ECO_IN=$$(ECO1_DIR)/$(1) ECO_OUT=$$(ECO1_DIR)/$(2) ECO_MODE=$(3) \
+	    ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' ECO1_PADDING=$$(ECO1_PADDING) ECO1_ROUTE_HALO=$$(ECO1_ROUTE_HALO) \
+	    ECO1_HOLD_EXTRA=$$(ECO1_DIR)/$(2)_extra.txt $$(OPENROAD) $$(FLOW_SCRIPTS)/eco1_hold.tcl \
+	    > $$(ECO1_DIR)/$(2)_$$$$attempt.log 2>&1 || status=$$$$?; \
+	  grep -E '^eco_hold:|^eco1_hold:|Number of violations' $$(ECO1_DIR)/$(2)_$$$$attempt.log | tail -6; \
+	  [ $$$$status -eq 3 ] || break; \
+	done; [ $$$$status -eq 0 ] || { tail -20 $$(ECO1_DIR)/$(2)_$$$$attempt.log; exit 1; }
 endef
 $(eval $(call eco1_hold,route,hold_shift,shift))
 $(eval $(call eco1_hold,hold_shift,hold,func))
