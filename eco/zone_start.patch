@@ -2,6 +2,67 @@ ECO patch for the copy in build/eco/src, written by scripts/eco_patch.sh from an
 It is taken against the frozen sources after eco/loop_status.patch with build/eco/src replaced by build/eco/src.
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 5d0ca91..236b82a 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -538,27 +538,44 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+ its set load, its updates and the reset, and holds while the loops are stopped. Every new path
+ goes from one sclk register to another within one cycle.
+ 
++Zone start
++~~~~~~~~~~
++
++The same ECO carries a mend of the zone counter's start. The slave answers a ZONE_CTRL write
++in its address phase from REFCLK_READY, and the counter takes the start at the next ``hclk``
++edge. A start answered OKAY sets BUSY and clears DONE whatever REFCLK_READY shows at that edge,
++and the slave's read-back of BUSY and DONE follows the same rule. If REFCLK_READY has fallen in
++between, the abandon clears BUSY at the edge after, with DONE 0 and no ZONE_DONE.
++
++The count register loads behind the start in the counter's priority chain, so the mend changes
++the input cones of ``zone_busy``, ``zone_done``, ``h_running`` and the 24 bits of
++``zone_count``, all of them hclk registers. The ECO copies those cones like the flags'. The 24
++base gates that drove the count bits stay in place with their outputs open, since the level
++removes no cell.
++
+ The ECO's bounds
+ ~~~~~~~~~~~~~~~~
+ 
+ The level ``rdc_eco1`` holds the ECO to two bounds besides keeping every base cell in place.
+ 
+-Cells added. The cells are the fan-in cones of the four flag registers and of the four
+-read-data inputs, copied from the patched synthesis, with a base net reused wherever a cone
+-reaches a base register or a net that the base already has. That gives 57 cells: the four flag
+-flops, 45 logic gates and 8 inverters. The plan's estimate was four flops and 30 to 60 gates;
+-the read-data register's bits [27:24] were expected as new flops, but the base synthesis keeps
+-them (they carry coefficient and capture read data), so they only gain an OR at their inputs.
+-The ECO's hold stages add a buffer only where a register pin has less than 5 ps of hold, and a
+-trial route of the ECO found none. So ``cells_added`` is at most 57. Fillers are not counted.
++Cells added. The cells are the fan-in cones of the four flag registers, the four read-data
++inputs and the 28 zone counter registers above, copied from the patched synthesis, with a base
++net reused wherever a cone reaches a base register or a net that the base already has. That
++gives 116 cells, the four flag flops and 112 gates, where the flags alone took 57 before the
++zone start joined the ECO. The plan's estimate for the flags was four flops and 30 to 60 gates; the
++read-data register's bits [27:24] were expected as new flops, but the base synthesis keeps them
++(they carry coefficient and capture read data), so they only gain an OR at their inputs. The
++ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. In shift
++mode they found 13 such pins, 12 of them zone count bits, and none in the functional mode, so
++``cells_added`` is at most 116 + 13 = 129. Fillers are not counted.
+ 
+ Nets rerouted. The route stage routes the nets whose pins changed and strips the wires of
+ every net of the cells beside a changed cell (1 um to either side, and one row above and
+ below), since the router left a pin of an untouched neighbour without access otherwise. The
+-cone copy and the scan stitching change 175 nets (57 of them new), and the trial route found
+-632 nets beside the 64 changed cells. ``nets_rerouted`` is therefore at most 175 + 632 = 807.
+-Sign-off counted 626 rerouted nets on the trial's database, and no clock net moved there other
+-than the two leaves that gained a flop.
++cone copy and the scan stitching change 324 nets (116 of them new), and the route stage strips
++936 nets beside the 150 changed cells. The hold stages add and strip 247 more, the nets of
++the delay cells and of the cells beside them and beside a register that the router left without
++pin access. ``nets_rerouted`` is therefore at most 324 + 936 + 247 = 1507.
+ 
+ Floorplan
+ ---------
 diff --git a/rtl/rdc_ahb_slave.sv b/rtl/rdc_ahb_slave.sv
 index 55236ac..5a46425 100644
 --- a/rtl/rdc_ahb_slave.sv

@@ -129,15 +129,15 @@ $$(ECO1_DIR)/$(2).stamp: $$(ECO1_DIR)/$(1).odb $$(ECO1_SRC)/design.json FORCE
 
 # Each attempt is a session of its own; status 3 asks for another one.
 $$(ECO1_DIR)/$(2).odb: $$(ECO1_DIR)/$(2).stamp $$(ECO1_DIR)/$(1).spef
-	@echo "$$@"; rm -f $$(ECO1_DIR)/$(2)_extra.txt $$(ECO1_DIR)/$(2)_*.log; \
+	@echo "$$@"; rm -f $$(ECO1_DIR)/$(2)_extra.txt $$(ECO1_DIR)/$(2)_attempt_*.log; \
 	for attempt in $$$$(seq $$(ECO1_ROUTE_ATTEMPTS)); do \
 	  status=0; $$(ECO_ENV) FLOW_OUT=$$(ECO1_DIR) ECO_IN=$$(ECO1_DIR)/$(1) ECO_OUT=$$(ECO1_DIR)/$(2) ECO_MODE=$(3) \
 	    ECO_HOLD_CELLS='$$(ECO_HOLD_CELLS)' ECO1_PADDING=$$(ECO1_PADDING) ECO1_ROUTE_HALO=$$(ECO1_ROUTE_HALO) \
 	    ECO1_HOLD_EXTRA=$$(ECO1_DIR)/$(2)_extra.txt $$(OPENROAD) $$(FLOW_SCRIPTS)/eco1_hold.tcl \
-	    > $$(ECO1_DIR)/$(2)_$$$$attempt.log 2>&1 || status=$$$$?; \
-	  grep -E '^eco_hold:|^eco1_hold:|Number of violations' $$(ECO1_DIR)/$(2)_$$$$attempt.log | tail -6; \
+	    > $$(ECO1_DIR)/$(2)_attempt_$$$$attempt.log 2>&1 || status=$$$$?; \
+	  grep -E '^eco_hold:|^eco1_hold:|Number of violations' $$(ECO1_DIR)/$(2)_attempt_$$$$attempt.log | tail -6; \
 	  [ $$$$status -eq 3 ] || break; \
-	done; [ $$$$status -eq 0 ] || { tail -20 $$(ECO1_DIR)/$(2)_$$$$attempt.log; exit 1; }
+	done; [ $$$$status -eq 0 ] || { tail -20 $$(ECO1_DIR)/$(2)_attempt_$$$$attempt.log; exit 1; }
 endef
 $(eval $(call eco1_hold,route,hold_shift,shift))
 $(eval $(call eco1_hold,hold_shift,hold,func))
