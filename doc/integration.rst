@@ -121,16 +121,24 @@ timing with the models sees it directly.
      - 350 ps
      - 342.8 ps at ``u_coef_store.sram_out[0][28]``, a register of the coefficient tree
      - F08
-   * - skew over the registers (midpoints)
+   * - setup skew over launch and capture register pairs (late launch, early capture, common
+       path removed), SRAMs included
      - 80 ps
-     - 71.5 ps (71.5 ps over all sinks, SRAMs included)
-     - F08
+     - 76.3 ps, ``u_coef_store.sram_out[1][14]`` to ``s_rsp_rdata[14]``
+     - Z01
+   * - hold skew over the same pairs (early launch, late capture, common path removed)
+     - 80 ps
+     - 77.7 ps, ``sector_set[8]`` to ``u_coef_store.sram_wdata[0][31]``
+     - Z01
    * - port registers from the mean register arrival
      - 47.1 ps (5% of the period)
      - 12.2 ps, over 84 port registers
      - F08
 
-The trunk report covers sclk only. The latency of hclk, refclk and tclk inside the block is in
+Skew is taken between registers, with the sign-off derates and without clock uncertainty.
+The clock gates' enable checks are left out of it, since the gates stand at the top of the
+tree by design and their enables are timed by their own checks: with them, OpenSTA's
+``report_clock_skew`` gives 190.8 ps for setup. The trunk report covers sclk only. The latency of hclk, refclk and tclk inside the block is in
 the Liberty models and the parasitics.
 
 hclk, refclk and sclk are asynchronous to each other. Every path between them inside the block
@@ -344,11 +352,13 @@ capture paths are timed against tclk as well.
 Power
 -----
 
-Power is measured on the routed netlist with extracted parasitics at TT, with the activity of
-the sign-off bench's workload run. For each SRAM, sign-off adds the 3 mW that the specification
-takes for an active SRAM to the power of the SRAM's typical-only model. The idle window has the
-read gate low and the loops holding, so only the trunk, the two ungated branches and the hclk and
-refclk logic switch.
+Power is measured on the routed netlist with extracted parasitics, with the activity of the
+sign-off bench's workload run. Sign-off reports the whole block at TT, and for each SRAM it adds
+the 3 mW that the specification takes for an active SRAM to the power of the SRAM's
+typical-only model. The standard cells' load and idle windows are measured at SS, 0.63 V and
+100 C, the corner of the idle target. The idle window has the read gate low and the loops
+holding, so only the trunk, the two ungated branches and the hclk and refclk logic switch, and
+leakage is about a fifth of it.
 
 .. list-table:: Power of one copy
    :header-rows: 1
@@ -356,18 +366,18 @@ refclk logic switch.
    * - condition
      - power
      - run
-   * - workload, load window, whole block
+   * - workload, load window, whole block (TT)
      - 64.3 mW
      - F08
-   * - of which the eight SRAMs (estimate)
+   * - of which the eight SRAMs (estimate, TT)
      - 47.9 mW
      - F08
-   * - standard cells, load window
-     - 16.408 mW
-     - F08
-   * - standard cells, idle window
-     - 1.135 mW (6.92% of the load window)
-     - F08
+   * - standard cells, load window (SS)
+     - 13.336 mW
+     - Z01
+   * - standard cells, idle window (SS)
+     - 1.145 mW (8.59% of the load window)
+     - Z01
 
 The SRAMs' share at idle was not measured.
 

@@ -3,10 +3,10 @@ It is taken against the frozen sources after eco/loop_status.patch with build/ec
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d0ca91..236b82a 100644
+index 5d0ca91..f527365 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -538,27 +538,44 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+@@ -538,27 +538,45 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
  its set load, its updates and the reset, and holds while the loops are stopped. Every new path
  goes from one sclk register to another within one cycle.
  
@@ -21,9 +21,10 @@ index 5d0ca91..236b82a 100644
 +
 +The count register loads behind the start in the counter's priority chain, so the mend changes
 +the input cones of ``zone_busy``, ``zone_done``, ``h_running`` and the 24 bits of
-+``zone_count``, all of them hclk registers. The ECO copies those cones like the flags'. The 24
-+base gates that drove the count bits stay in place with their outputs open, since the level
-+removes no cell.
++``zone_count``, and through the read-back those of bits 1:0 of the slave's read-data register
++(``ahb_hrdata``), all of them hclk registers. The ECO copies those cones like the flags'. The
++base gates that drove the changed inputs stay in place with their outputs open, since the
++level removes no cell.
 +
  The ECO's bounds
  ~~~~~~~~~~~~~~~~
@@ -39,7 +40,7 @@ index 5d0ca91..236b82a 100644
 -The ECO's hold stages add a buffer only where a register pin has less than 5 ps of hold, and a
 -trial route of the ECO found none. So ``cells_added`` is at most 57. Fillers are not counted.
 +Cells added. The cells are the fan-in cones of the four flag registers, the four read-data
-+inputs and the 28 zone counter registers above, copied from the patched synthesis, with a base
++inputs and the zone counter's registers above, copied from the patched synthesis, with a base
 +net reused wherever a cone reaches a base register or a net that the base already has. That
 +gives 116 cells, the four flag flops and 112 gates, where the flags alone took 57 before the
 +zone start joined the ECO. The plan's estimate for the flags was four flops and 30 to 60 gates; the

@@ -303,6 +303,18 @@ deck in a sign-off run.
      - 0
      - as F08 and E02
      - 2.451% (VDD)
+   * - :doc:`z01_zone_start`
+     - ECO 1 with the zone start mend on a rebuilt F08 base; skew and idle power at the targets'
+       conditions
+     - ECO to GDS; sign-off of ``rdc_eco1`` failed (equiv, rtl, gatesim on two missed read-data
+       inputs, electrical on one new inverter's slew); base signed off again (29 checks)
+     - +3.8 ps
+     - 0
+     - +5.2 ps (FF, shift)
+     - not run
+     - 0 router markers
+     - 129 cells added, 0 moved or removed
+     - ``ir`` passed (figure not read)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

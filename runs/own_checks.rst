@@ -55,10 +55,12 @@ Later checks
      - ``5    441  inverted   FAIL shifts like 440 flops``, ``scan sim: FAIL 1 chains do not
        shift as listed``, exit 1
    * - ``scripts/idle_power.sh`` (``make idle-power``)
-     - a development netlist written from the clock-tree database, with the coef gate's enable
-       tied to 1
-     - ``coef gated clock 1600 rising edges (clk_coef)`` in the idle window, ``idle_ratio_pct
-       22.03``, ``IDLE POWER FAIL idle is 22.03% of load, limit 15%``, exit 1
+     - the routed base netlist with the coef gate's enable tied to 1 (run Z01)
+     - ``idle_ratio_pct 23.90``, ``IDLE POWER FAIL target missed: idle is 23.90% of full load at
+       SS 0.63 V 100 C, limit 15%``, exit 1
+   * - ``scripts/idle_power.sh``
+     - a copy of the platform with the SS sequential library replaced by the TT one (run Z01)
+     - the library named as characterized at 0.7 V and 25 C, not at SS 0.63 V 100 C, exit 1
    * - ``scripts/idle_power.sh``
      - a SPEF path that does not exist
      - ``IDLE POWER FAIL no parasitics at build/power/missing.spef``, exit 1
@@ -69,6 +71,14 @@ Later checks
    * - ``scripts/wake_netlist.sh``
      - a netlist passed as the SPEF
      - ``WAKE FAIL build/power/dev.v is not a SPEF file``, exit 1
+   * - ``flow/scripts/trunk_report.py`` (``make trunk-report``), skew
+     - the routed base database with ``CTS_MAX_SKEW=70`` (run Z01)
+     - both skew lines ``MISS``, ``result: MISS setup skew over register pairs 76.3 ps over
+       70.0 ps; hold skew ... 77.7 ps over 70.0 ps``, exit 1
+   * - ``scripts/handoff_trunk.py``, skew lines
+     - a trunk report with the hold line's common-path figure altered; a report in the former
+       midpoint format (run Z01)
+     - ``FAIL hold skew``; ``FAIL setup skew, hold skew, skew over all sinks``
    * - ``scripts/check_floorplan.py``, frozen outline
      - the placed database checked against ``DIE_WIDTH=201.0``
      - ``MISS  frozen outline         die 200.88 x 100.44 um at (0, 0), frozen 201.00 x 100.44 um``

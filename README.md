@@ -9,7 +9,10 @@ the detector. It is one flat level in ASAP7 at 1.0625 GHz (sclk 941.18 ps) with 
 commit ca4b888 (`runs/outline.rst`), and one RTL change followed (commit 50894d7, finding D16).
 
 ECO 1 adds the loop status flags in LOOP_STATUS[27:24] to the signed-off layout as level
-`rdc_eco1`, by a patch to a copy of the frozen sources (`eco/README.rst`). Level `rdc_spare` adds
+`rdc_eco1`, by a patch to a copy of the frozen sources (`eco/README.rst`). A second patch on that
+copy mends the zone counter's start, which dropped a ZONE_CTRL start answered OKAY when a refclk
+reset reached hclk in between; ECO 1's layout with the mend is built but not yet signed off.
+Level `rdc_spare` adds
 26 islands of spare cells to ECO 1's routed layout (364 spares and 26 ties), with no cell of the
 design moved and no base net rerouted, so that a later fix changes only metal and via masks
 (specification, "Spare cells"). ECO 2, the gain loop flags in LOOP_STATUS[29:28], has its patch
@@ -29,8 +32,10 @@ off with the configuration and patch of commit 5cb6993. Run R13 (`runs/r13_relea
 `make signoff` from a clean clone of commit 3ae12f7, made both databases again byte for byte.
 `rdc_spare`'s figures come from run S01 (`runs/s01_spare.rst`), the spare stage of commit
 9899f06 on a rebuilt build of release 1.3 whose base and ECO 1 databases came out equal to R13's,
-signed off with the configuration and record of commit d82606a. Later commits change documents
-only.
+signed off with the configuration and record of commit d82606a. Both figures are of ECO 1 without
+the zone start mend, whose layout (run Z01, `runs/z01_zone_start.rst`, commit 51a20e9) failed
+sign-off. The base's skew and idle-power figures come from Z01, measured on F08's database with
+the checks of commit 1235ae1; the other levels' are the former measures, marked so.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
 target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at that level.
@@ -42,13 +47,14 @@ target with a figure or a pass is met. A bare "pass" is a check passed in sign-o
 | shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.8 (R13); +15.8 / +9.7 / +5.3 ps | +4,481.7; +15.7 / +9.7 / +5.2 ps | `slack` |
 | slew, capacitance, fanout | Liberty's limits | no pin over | pass | pass | `electrical` |
 | clock-pin slew at TT | 60 ps | 29.7 ps | pass | 29.7 ps | `clocks` |
-| sclk insertion, skew; trunk, gate spread | 350, 80; 150, 20 ps | 342.8, 71.5; 125.5, 5.8 ps | 342.8, 71.3; 125.6, 5.8 ps | 342.8, 71.4; 125.7, 5.8 ps | trunk report (SS, OCV) |
+| sclk insertion; trunk, gate spread | 350; 150, 20 ps | 342.8; 125.5, 5.8 ps | 342.8; 125.6, 5.8 ps | 342.8; 125.7, 5.8 ps | trunk report (SS, OCV) |
+| sclk skew between registers, setup; hold (SS, OCV, common path removed) | 80 ps | 76.3; 77.7 ps (Z01) | 71.3 ps as the spread of early and late midpoints (former measure) | 71.4 ps (former measure) | trunk report |
 | port registers from the mean sclk arrival | 47.1 ps (5%) | 12.2 ps (84 registers); sign-off 34.9 ps (SS, 101 registers) | 12.1 ps | 12.2 ps | trunk report, `clocks` |
 | static IR drop | 2.5% per rail | VDD 2.451% at `u_sram_c2`, VSS 2.247% at `u_sram_c0`; each SRAM at 3 mW | VDD 2.451% | VDD 2.451% | `ir` |
 | DRC | no class beyond a stock block's | none beyond a stock block's in the windows drawn; no V1 corner spacing on the whole die (F02) | pass | pass | `drc`, `runs/drc_v1_study.rst` |
 | routing, LVS | no marker, no open or short | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | `routing`, `lvs` |
 | cells added, moved, removed; nets rerouted | the level's bounds: 57, 0, 0; 807 (`rdc_eco1`), 390, 0, 0; 26 (`rdc_spare`) |  | 57, 0, 0; 682 | 390, 0, 0; 26 (the tie nets) | `frozen`, `goals` |
-| idle power | 15% of full load | 6.92% (SRAMs left out) | 6.93% | 6.93%, the spares' leakage in it | `make idle-power` (TT) |
+| idle power | 15% of full load at SS, 0.63 V, 100 C | 8.59% (Z01; SRAMs left out) | 6.93% at TT (former measure) | 6.93% at TT, the spares' leakage in it (former measure) | `make idle-power` |
 | wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 | 1.992 to 2.043 | `make wake-netlist` (SS) |
 | SLVT share | 25% | 0% | 0% | 0% | `make slvt-final` |
 | four-state reset (D1) | no control output unknown | pass | pass | pass (on ECO 1's synthesis) | `make reset-sim` |
@@ -75,12 +81,27 @@ Closed, with each fix in `doc/releases.rst`:
 - Timing in both modes at every corner (F07, F08), the tclk run's slew (F06), insertion and skew
   (C06), the VSS drop (F08), and release 1.1's optimistic timing models (H01).
 - ECO 1's new nets left without wires (E01). The route stage now stops on any such net.
+- The zone start fault: ECO 1's copy takes REFCLK_READY out of the start condition and of the
+  read-back (`eco/zone_start.patch`), so a start answered OKAY reads BUSY 1, DONE 0 and is then
+  abandoned by the reset. The bench's zone run sweeps a start across a refclk reset at 65
+  offsets; it failed at four of them before the mend and passes after it (run Z01).
+- Skew is measured between registers with the sign-off derates and idle power at SS, the
+  targets' conditions. On the base both meet their limits (Z01).
 - The sign-off bench samples a bridged read anywhere in a window of about 22 to 27 sclk edges,
   so a flag one or two edges off would not show. The patched copy's probe bench
   (`make eco-probes`) compares the four flag registers with the model at every sclk edge.
 
 Open:
 
+- ECO 1's layout with the zone start mend failed sign-off (run Z01), so `make signoff` fails at
+  `rdc_eco1` on this commit, and release 1.3 (commit 3ae12f7) is the signed-off ECO 1. The cell
+  stage's random signatures missed the two read-data inputs that the mend changes
+  (`ahb_hrdata[1:0]`), which `equiv`, `rtl` and the zone run at gate level found, and a copied
+  inverter drives 26 gates at 0.362 ns of slew against 0.32 ns. Its hold stage also moved 13
+  clock nets with unchanged pins. The stage needs a proof over every register input and a cell
+  sized for its fanout.
+- `rdc_spare` stands on ECO 1 without the mend, and neither level has been measured with the
+  new skew and idle-power checks.
 - `rdc_spare` is not released. Release 1.4 needs one `make signoff` of the three levels from a
   clean checkout, started early in a session (about 3 h 10 min), then `make spare-handoff`,
   `spare-handoff-check` and `signoff run signoff/rdc_spare.toml --release`. On S01's build the
@@ -99,9 +120,12 @@ Open:
   spacing and end-of-line rules only in part. The router's own rule check around each island
   after the splice stands in for it, counting only markers at spares or tie nets; that check
   also reports 174 markers between base nets alone on ECO 1's routed database, which sign-off
-  passes.- Insertion is 342.8 ps of 350 ps and skew 71.5 ps of 80 ps, with 7.2 ps and 8.5 ps left. The
-  coefficient tree is the latest, and its far branches and the SRAM row set both. Moving its
-  root in F08 raised them from 330.7 ps and 56.9 ps.
+  passes.
+- Insertion is 342.8 ps of 350 ps, and skew between registers 76.3 ps (setup) and 77.7 ps (hold)
+  of 80 ps, with 7.2, 3.7 and 2.3 ps left. The coefficient tree is the latest, and its far
+  branches and the SRAM row set them. OpenSTA's `report_clock_skew` also counts the clock gates'
+  enable checks and gives 190.8 ps; those checks are timed and pass, and the skew target is
+  taken between registers.
 - The VDD drop, 2.451% at an SRAM, is the SRAMs' own and leaves little of the limit for the
   SoC's grid.
 - SRAM timing and power rest on the kit's typical-only view, so paths through the SRAMs, the
