@@ -24,7 +24,7 @@ configuration work on that copy.
    * - ``zone_start.patch``
      - the zone start mend: a ZONE_CTRL start answered OKAY sets BUSY and clears DONE whatever
        REFCLK_READY shows at its data phase, with the bench case that sweeps a start across a
-       refclk reset
+       refclk reset and the specification's account of the changed cones and the ECO's bounds
      - ECO 1's copy
      - ``build/eco/src`` (``eco-src``), after ``loop_status.patch``
      - ``rdc_eco1``

@@ -13,8 +13,8 @@ ECO 1 adds the loop status flags in LOOP_STATUS[27:24] to the signed-off layout 
 copy mends the zone counter's start, which dropped a ZONE_CTRL start answered OKAY when a refclk
 reset reached hclk in between; ECO 1's layout with the mend is built but not yet signed off.
 Level `rdc_spare` adds 26 islands of spare cells to ECO 1's routed layout (364 spares and 26
-ties), with no cell of the design moved and no base net rerouted, so that a later fix changes only metal and via masks
-(specification, "Spare cells"). ECO 2, the gain loop flags in LOOP_STATUS[29:28], has its patch
+ties), with no cell of the design moved and no base net rerouted, so that a later fix changes
+only metal and via masks (specification, "Spare cells"). ECO 2, the gain loop flags in LOOP_STATUS[29:28], has its patch
 (`eco/gain_status.patch`) and its copy's checks; its metal-only layout on the spares is not built
 yet.
 
