@@ -23,6 +23,9 @@ search_um = float(env["ECO1_SEARCH"])
 broadcast = int(env["ECO1_BROADCAST"])
 merge_cells = {"or": env["ECO1_OR_CELL"], "and": env["ECO1_AND_CELL"]}
 inverter_cell = env["ECO1_INVERTER_CELL"]
+wide_inverter_cell = env["ECO1_WIDE_INVERTER_CELL"]
+wide_fanout = int(env["ECO1_WIDE_FANOUT"])
+named_inputs = env["ECO1_CHANGED_INPUTS"].split()
 inserted_ports = env["ECO1_INSERTED_PORTS"].split()
 
 tech = Tech()
@@ -355,6 +358,15 @@ for key, net in sorted(patched.sinks.items()):
         fail(f"{key} of the patched synthesis has no counterpart in the base")
     if patched.support[net] & new_keys or patched.signature[net] != base.signature.get(base.sinks[key]):
         changed.append(key)
+
+# Inputs that the signatures cannot tell apart, named in the settings. Each
+# must be proved to differ from the base's (below), or the stage fails.
+for name in named_inputs:
+    key = f"reg:{name}"
+    if key not in patched.sinks or key not in base.sinks:
+        fail(f"named input {name} is no register input of both designs")
+    if key not in changed:
+        changed.append(key)
 log(f"new registers: {' '.join(key[4:] for key in new_registers)}")
 log(f"changed inputs: {' '.join(key[4:] for key in changed)}")
 for key in changed:
@@ -619,6 +631,13 @@ def prove(chosen, label):
     return {key: success == "SUCCESS" for key, (success, _) in zip(chosen, verdicts)}
 
 
+if named_inputs:
+    same = prove({f"reg:{name}": ("base", base.sinks[f"reg:{name}"]) for name in named_inputs}, "named")
+    unchanged = [key[4:] for key, equal in same.items() if equal]
+    if unchanged:
+        fail(f"named inputs equal to the base's: {' '.join(unchanged)}")
+    log(f"named inputs proved changed: {' '.join(named_inputs)}")
+
 target_keys = [key for key in sorted(patched.sinks) if key.split("/")[0] in new_keys or key in changed]
 targets, planner = plan_targets(False, target_keys)
 proved = prove(targets, "plan")
@@ -730,6 +749,15 @@ for key, node in targets.items():
         iterm.disconnect()
         iterm.connect(net)
         rewired.append(f"{key[4:]}: {old.getName()} -> {net.getName()}")
+
+# The cone copy leaves the patched synthesis' buffers out, so a new inverter
+# may carry their whole load.
+for inst in new_cells:
+    if inst.getMaster().getName() == inverter_cell:
+        loads = len(inst.findITerm("Y").getNet().getITerms()) - 1
+        if loads > wide_fanout:
+            inst.swapMaster(master_for(wide_inverter_cell))
+            log(f"{inst.getName()} drives {loads} pins: {wide_inverter_cell}")
 
 kinds = {}
 for inst in new_cells:

@@ -5,7 +5,9 @@
 # (DRT-1231), here the scan enable of a base register beside a delay cell; its
 # cell is written to ECO1_HOLD_EXTRA and the session ends with status 3, so that
 # the next attempt, in a fresh session, strips the wires of that cell's nets and
-# its neighbours' too before it routes.
+# its neighbours' too before it routes. Nets that keep their wires go without
+# their non-default rule while the router runs, as in ECO 1's route stage,
+# since the router otherwise moves clock nets whose pins did not change.
 set extra_file $::env(ECO1_HOLD_EXTRA)
 set extra {}
 if {[file exists $extra_file]} {
@@ -34,9 +36,21 @@ proc detailed_route {args} {
         puts [format "eco1_hold: %d cells without pin access in an earlier attempt, %d cells beside them, %d more nets lose their wires" \
             [llength $cells] $beside [eco_destroy_wires $nets]]
     }
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "eco1_hold: [expr {[llength $rules] / 2}] routed nets without their non-default rule for the route"
     utl::teeStringBegin
     set stopped [catch {eco1_detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
     if {!$stopped} {
         return
     }
