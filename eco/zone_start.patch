@@ -3,10 +3,10 @@ It is taken against the frozen sources after eco/loop_status.patch with build/ec
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d0ca91..f527365 100644
+index 5d0ca91..ca59420 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -538,27 +538,45 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+@@ -538,27 +538,47 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
  its set load, its updates and the reset, and holds while the loops are stopped. Every new path
  goes from one sclk register to another within one cycle.
  
@@ -42,13 +42,16 @@ index 5d0ca91..f527365 100644
 +Cells added. The cells are the fan-in cones of the four flag registers, the four read-data
 +inputs and the zone counter's registers above, copied from the patched synthesis, with a base
 +net reused wherever a cone reaches a base register or a net that the base already has. That
-+gives 116 cells, the four flag flops and 112 gates, where the flags alone took 57 before the
-+zone start joined the ECO. The plan's estimate for the flags was four flops and 30 to 60 gates; the
++gives 219 cells, the four flag flops and 215 gates, where the flags alone took 57
++before the zone start joined the ECO. The read-back changes ``ahb_hrdata[1:0]`` only for a word
++read of ZONE_CTRL in the cycle after a start while REFCLK_READY is 0, which the random signatures
++never meet, so the stage takes those two inputs by name, proves that they differ from the
++base's, and copies their cones whole. The plan's estimate for the flags was four flops and 30 to 60 gates; the
 +read-data register's bits [27:24] were expected as new flops, but the base synthesis keeps them
 +(they carry coefficient and capture read data), so they only gain an OR at their inputs. The
-+ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. In shift
-+mode they found 13 such pins, 12 of them zone count bits, and none in the functional mode, so
-+``cells_added`` is at most 116 + 13 = 129. Fillers are not counted.
++ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. They found
++11 such pins, all of them zone count bits in the shift mode, so
++``cells_added`` is at most 219 + 11 = 230. Fillers are not counted.
  
  Nets rerouted. The route stage routes the nets whose pins changed and strips the wires of
  every net of the cells beside a changed cell (1 um to either side, and one row above and
@@ -57,10 +60,9 @@ index 5d0ca91..f527365 100644
 -632 nets beside the 64 changed cells. ``nets_rerouted`` is therefore at most 175 + 632 = 807.
 -Sign-off counted 626 rerouted nets on the trial's database, and no clock net moved there other
 -than the two leaves that gained a flop.
-+cone copy and the scan stitching change 324 nets (116 of them new), and the route stage strips
-+936 nets beside the 150 changed cells. The hold stages add and strip 247 more, the nets of
-+the delay cells and of the cells beside them and beside a register that the router left without
-+pin access. ``nets_rerouted`` is therefore at most 324 + 936 + 247 = 1507.
++cone copy and the scan stitching change 491 nets (219 of them new), and the route stage strips
++1312 nets beside the 255 changed cells. The hold stages add and strip 199 more, the nets of
++the delay cells and of the cells beside them. ``nets_rerouted`` is therefore at most 491 + 1312 + 199 = 2002.
  
  Floorplan
  ---------

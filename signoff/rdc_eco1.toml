@@ -30,8 +30,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 129
+max = 230
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1507
+max = 2002
