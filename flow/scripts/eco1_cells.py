@@ -702,10 +702,21 @@ for key in new_registers:
     inst.findITerm("CLK").connect(clock)
 
 
+# A new pin joins an input port behind its port buffer, never on the port's
+# own net.
+def port_buffered(net):
+    if not any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+        return net
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
+        fail(f"input port net {net.getName()} has no single port buffer")
+    return next(iterm for iterm in loads[0].getInst().getITerms() if iterm.isOutputSignal()).getNet()
+
+
 def realize(node):
     kind = node[0]
     if kind == "base":
-        return block.findNet(node[1])
+        return port_buffered(block.findNet(node[1]))
     if kind == "register":
         return register_cells[node[1]].findITerm("QN").getNet()
     if id(node) in built:
@@ -717,7 +728,7 @@ def realize(node):
         inst.findITerm(pin).connect(net)
     elif kind == "inverter":
         inst = create_cell(inverter_cell)
-        inst.findITerm("A").connect(block.findNet(node[1]))
+        inst.findITerm("A").connect(port_buffered(block.findNet(node[1])))
         net = create_net(node[2])
         inst.findITerm("Y").connect(net)
     elif kind == "merge":
