@@ -3,10 +3,10 @@ It is taken against the frozen sources after eco/loop_status.patch with build/ec
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d0ca91..ca59420 100644
+index 5d0ca91..53fce29 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -538,27 +538,47 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+@@ -538,27 +538,48 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
  its set load, its updates and the reset, and holds while the loops are stopped. Every new path
  goes from one sclk register to another within one cycle.
  
@@ -49,8 +49,9 @@ index 5d0ca91..ca59420 100644
 +base's, and copies their cones whole. The plan's estimate for the flags was four flops and 30 to 60 gates; the
 +read-data register's bits [27:24] were expected as new flops, but the base synthesis keeps them
 +(they carry coefficient and capture read data), so they only gain an OR at their inputs. The
-+ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. They found
-+11 such pins, all of them zone count bits in the shift mode, so
++ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. On a trial
++build of the stages they found 11 such pins, all of them zone count bits in the shift
++mode, so
 +``cells_added`` is at most 219 + 11 = 230. Fillers are not counted.
  
  Nets rerouted. The route stage routes the nets whose pins changed and strips the wires of
@@ -60,9 +61,9 @@ index 5d0ca91..ca59420 100644
 -632 nets beside the 64 changed cells. ``nets_rerouted`` is therefore at most 175 + 632 = 807.
 -Sign-off counted 626 rerouted nets on the trial's database, and no clock net moved there other
 -than the two leaves that gained a flop.
-+cone copy and the scan stitching change 491 nets (219 of them new), and the route stage strips
-+1312 nets beside the 255 changed cells. The hold stages add and strip 199 more, the nets of
-+the delay cells and of the cells beside them. ``nets_rerouted`` is therefore at most 491 + 1312 + 199 = 2002.
++cone copy and the scan stitching change 491 nets (219 of them new). On the trial build the
++route stage stripped 1312 nets beside the 255 changed cells, and the hold stages added and
++stripped 199 more, the nets of the delay cells and of the cells beside them. ``nets_rerouted`` is therefore at most 491 + 1312 + 199 = 2002.
  
  Floorplan
  ---------
