@@ -2,9 +2,11 @@ Z01: the zone start mend in ECO 1, and skew and idle power at the targets' condi
 =====================================================================================
 
 Run Z01 rebuilt the base from a fresh checkout of commit 95b14c8 (``make signoff``; the base
-``final.odb`` came out at 04199ee7afd3, F08's byte for byte), then moved the clone forward
-through commit 51a20e9 and built ECO 1 again with the zone start mend in its copy. The base's
-sign-off lane ran on commit 1235ae1. Every stage ran at its pinned thread count.
+``final.odb`` came out at 04199ee7afd3, F08's byte for byte), then moved the clone forward and
+built ECO 1 again with the zone start mend in its copy, three times: with the stages of commits
+51a20e9 and 39e67b4, whose sign-off runs failed, and with those of commit feb070e, which was
+still in its hold stage when the run had to stop. The base's sign-off lane ran on commit
+1235ae1. Every stage ran at its pinned thread count.
 
 The fault
 ---------
@@ -80,8 +82,8 @@ gives 190.8 ps for setup. The gates stand at the top of the tree by design and t
 timed by their own checks, which pass, so the target's figure is taken between registers. The
 base's sign-off (29 checks) and its own checks passed on this build with both new measures.
 
-ECO 1 with the mend
--------------------
+ECO 1 with the mend, first build
+--------------------------------
 
 The cell stage found four new registers and 32 changed register inputs besides the flags' (the
 zone count's 24 bits, ``zone_busy``, ``zone_done`` and ``h_running``) and added 116 cells. The
@@ -129,13 +131,65 @@ The other checks that ran passed (lock, size, structure, design, frozen, parasit
 slack, lvs, placement, grid, crossings, macros, power, routing, bench, coverage, ir). The lane
 was stopped before drc, mutants and the own checks, since the database had failed.
 
+ECO 1 with the mend, second build
+---------------------------------
+
+Three changes went into the stages (commit 39e67b4):
+
+- The cell stage takes ``ahb_hrdata[0]/D`` and ``ahb_hrdata[1]/D`` by name
+  (``ECO1_CHANGED_INPUTS``), proves that each differs from the base's, and then plans and proves
+  them like the others. The plan that reused a base net was not proved, and the strict plan
+  copied both cones, 103 cells.
+- A new inverter that drives more than 8 pins becomes an INVx3: ``eco1_cell_162`` drives 26.
+- The hold stages take the non-default rule off every net that keeps its wires while the router
+  runs, as the route stage does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first build
+     - second build
+   * - cells added (cones, hold)
+     - 129 (116, 13)
+     - 230 (219, 11)
+   * - nets new; base nets routed again; moved with the same pins (clock nets)
+     - 129; 208; 763 (13)
+     - 230; 272; 1,003 (0)
+   * - func setup SS / TT / FF
+     - +3.8 / +218.4 / +267.5 ps
+     - +5.6 / +218.3 / +267.4 ps
+   * - func hold SS / TT / FF
+     - +23.7 / +12.0 / +5.5 ps
+     - +24.3 / +12.0 / +5.8 ps
+   * - shift hold SS / TT / FF
+     - +19.6 / +11.6 / +5.2 ps
+     - +17.1 / +9.6 / +4.8 ps
+   * - insertion; skew setup, hold; trunk latency; port registers
+     - 343.0; 76.0, 77.4; 125.7; 12.1 ps
+     - 342.8; 76.2, 77.5; 125.6; 12.3 ps
+   * - hold stage route attempts
+     - 2 (DRT-1231 at ``u_zone_counter.h_answer``)
+     - 1
+
+Sign-off of this build, with the bounds of commit 6430152, passed every check that ran but one:
+``equiv``, ``rtl`` and ``gatesim`` now pass, the zone run among them on the final netlist, and
+so do ``electrical``'s slew items, ``frozen``, ``routing``, ``slack`` and ``bench``. It failed
+``electrical``'s ``port_buffers``: the copied read-back cones of ``ahb_hrdata[1:0]`` read 20
+``ahb_haddr`` ports on the port nets themselves, with no port buffer between. The run was stopped
+before ``drc``, ``mutants`` and the own checks.
+
+Commit feb070e makes a new pin join an input port behind its port buffer. Its build reached the
+hold stage with 219 cells added and 1,229 base nets rerouted by the route stage (957 moved with
+the same pins, none of them clock nets). Its timing, sign-off and own checks were not run.
+
 Not run or not done
 -------------------
 
-- ECO 1's cell stage was not changed to find every changed input, nor to size a new cell for its
-  fanout. The first wants a proof over every register input, not only those that the signatures
-  propose; the second a buffer or a larger inverter where a copied cell drives more loads than
-  its patched counterpart.
+- ``rdc_eco1`` with the mend is not signed off. The third build has to be finished, signed off
+  and checked, and its hand-off views read back.
+- The cell stage finds changed inputs by random signatures and proves only those it finds, or
+  that the settings name. A proof over every register input would not need the names.
 - The spare level was not rebuilt on this ECO 1, and ``rdc_spare``'s figures are S01's, on the
   ECO 1 without the mend.
-- ``rdc_eco1`` and ``rdc_spare`` were not measured with the new skew and idle checks.
+- ``rdc_spare`` was not measured with the new skew and idle checks.

@@ -32,8 +32,7 @@ off with the configuration and patch of commit 5cb6993. Run R13 (`runs/r13_relea
 `rdc_spare`'s figures come from run S01 (`runs/s01_spare.rst`), the spare stage of commit
 9899f06 on a rebuilt build of release 1.3 whose base and ECO 1 databases came out equal to R13's,
 signed off with the configuration and record of commit d82606a. Both figures are of ECO 1 without
-the zone start mend, whose layout (run Z01, `runs/z01_zone_start.rst`, commit 51a20e9) failed
-sign-off. The base's skew and idle-power figures come from Z01, measured on F08's database with
+the zone start mend, whose layout (run Z01, `runs/z01_zone_start.rst`) is not yet signed off. The base's skew and idle-power figures come from Z01, measured on F08's database with
 the checks of commit 1235ae1; the other levels' are the former measures, marked so.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
@@ -92,13 +91,17 @@ Closed, with each fix in `doc/releases.rst`:
 
 Open:
 
-- ECO 1's layout with the zone start mend failed sign-off (run Z01), so `make signoff` fails at
-  `rdc_eco1` on this commit, and release 1.3 (commit 3ae12f7) is the signed-off ECO 1. The cell
-  stage's random signatures missed the two read-data inputs that the mend changes
-  (`ahb_hrdata[1:0]`), which `equiv`, `rtl` and the zone run at gate level found, and a copied
-  inverter drives 26 gates at 0.362 ns of slew against 0.32 ns. Its hold stage also moved 13
-  clock nets with unchanged pins. The stage needs a proof over every register input and a cell
-  sized for its fanout.
+- ECO 1's layout with the zone start mend is not signed off, and release 1.3 (commit 3ae12f7) is
+  the signed-off ECO 1. In run Z01 the first build's sign-off found two read-data inputs that the
+  cell stage's random signatures missed (`ahb_hrdata[1:0]`, in `equiv`, `rtl` and the zone run at
+  gate level) and one copied inverter over the slew limit. The second build, with those inputs
+  named and proved and a wider inverter, passed every check that ran but `port_buffers`: its
+  copied cones read 20 `ahb_haddr` port nets directly. The stages of this commit join new pins
+  behind the port buffers; their build was not finished, so `make signoff` is not proved at
+  `rdc_eco1` on this commit.
+- The cell stage finds changed register inputs by random signatures and proves only those it
+  finds or that its settings name (`ECO1_CHANGED_INPUTS`); a proof over every register input
+  would need no names.
 - `rdc_spare` stands on ECO 1 without the mend, and neither level has been measured with the
   new skew and idle-power checks.
 - `rdc_spare` is not released. Release 1.4 needs one `make signoff` of the three levels from a
