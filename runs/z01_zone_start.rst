@@ -177,7 +177,7 @@ Sign-off of this build, with the bounds of commit 6430152, passed every check th
 so do ``electrical``'s slew items, ``frozen``, ``routing``, ``slack`` and ``bench``. It failed
 ``electrical``'s ``port_buffers``: the copied read-back cones of ``ahb_hrdata[1:0]`` read 20
 ``ahb_haddr`` ports on the port nets themselves, with no port buffer between. The run was stopped
-before ``drc``, ``mutants`` and the own checks.
+before ``drc``, ``mutants``, ``goals`` and the own checks.
 
 Commit feb070e makes a new pin join an input port behind its port buffer. Its build reached the
 hold stage with 219 cells added and 1,229 base nets rerouted by the route stage (957 moved with
