@@ -27,6 +27,7 @@ wide_inverter_cell = env["ECO1_WIDE_INVERTER_CELL"]
 wide_fanout = int(env["ECO1_WIDE_FANOUT"])
 named_inputs = env["ECO1_CHANGED_INPUTS"].split()
 inserted_ports = env["ECO1_INSERTED_PORTS"].split()
+rewire_cone = int(env["ECO1_REWIRE_CONE"])
 
 tech = Tech()
 design = Design(tech)
@@ -160,6 +161,8 @@ class Graph:
         self.sinks = {}      # sink key -> net
         self.signature = {}
         self.support = {}    # net -> frozenset of source keys
+        self.order = {}      # cell -> position in evaluation order
+        self.override = {}   # (cell, net) -> (signature, support) that the cell reads in place of the net's
 
     def add_cell(self, name, master, pins, outputs):
         self.cells[name] = (master, pins, outputs)
@@ -183,6 +186,7 @@ class Graph:
         done = 0
         while ready:
             cell = ready.pop()
+            self.order[cell] = done
             done += 1
             master, pins, outputs = self.cells[cell]
             values = {}
@@ -190,8 +194,9 @@ class Graph:
             for pin, net in pins.items():
                 if pin in outputs:
                     continue
-                values[pin] = self.signature.get(net, 0)
-                support |= self.support.get(net, frozenset())
+                signature, net_support = self.override.get((cell, net), (self.signature.get(net, 0), self.support.get(net, frozenset())))
+                values[pin] = signature
+                support |= net_support
             support = frozenset(support)
             for pin, function in outputs.items():
                 net = pins.get(pin)
@@ -411,15 +416,15 @@ def buffer_depth(net):
 match_memo = {}
 
 
-def base_match(net, inverted=False):
+def base_match(net, inverted=False, forbidden=frozenset()):
     if (net, inverted) not in match_memo:
         signature = patched.signature[net]
         if inverted:
             signature = ~signature & MASK
         candidates = [other for other in base_by_signature.get(signature, [])
                       if base.support[other] == patched.support[net]]
-        match_memo[net, inverted] = min(candidates, key=lambda other: (buffer_depth(other), other)) if candidates else None
-    return match_memo[net, inverted]
+        match_memo[net, inverted] = sorted(candidates, key=lambda other: (buffer_depth(other), other))
+    return next((other for other in match_memo[net, inverted] if other not in forbidden), None)
 
 
 base_source_nets = {}
@@ -434,12 +439,13 @@ for net, key in sorted(base.source.items()):
 # served the same way; buffers are not copied. New registers serve their own
 # outputs. A strict plan takes base nets at sources only.
 class Planner:
-    def __init__(self, strict):
+    def __init__(self, strict, forbidden=frozenset()):
         self.strict = strict
+        self.forbidden = forbidden
         self.plan = {}
 
     def match(self, net, inverted=False):
-        return None if self.strict else base_match(net, inverted)
+        return None if self.strict else base_match(net, inverted, self.forbidden)
 
     def serve(self, net):
         if net in self.plan:
@@ -478,6 +484,11 @@ class Planner:
             return 1
         master, pins, outputs = patched.cells[patched.driver[net]]
         return 1 + sum(self.cost(other, seen) for pin, other in pins.items() if pin not in outputs)
+
+
+def node_cost_set(nodes):
+    seen = set()
+    return sum(node_cost(node, seen) for node in nodes)
 
 
 def node_cost(node, seen):
@@ -534,6 +545,9 @@ def plan_targets(strict, keys):
 # the patched synthesis' by Yosys's SAT solver, with the registers, ports and
 # macro outputs of both as shared free inputs (the cut of the sign-off
 # equivalence check).
+moved_loads = {}   # (base cell, base net) -> plan node of the function that the cell reads instead
+
+
 class Miter:
     def __init__(self):
         self.lines = []
@@ -572,6 +586,8 @@ class Miter:
                         continue
                     if pin in outputs:
                         connections.append(f".{pin}({name})" if other == net else f".{pin}()")
+                    elif graph is base and (graph.driver[net], other) in moved_loads:
+                        connections.append(f".{pin}({self.node(moved_loads[graph.driver[net], other])})")
                     else:
                         connections.append(f".{pin}({self.cone(graph, other, side)})")
                 self.lines.append(f"  {master} {self.fresh('c')} ({', '.join(connections)});")
@@ -637,6 +653,248 @@ if named_inputs:
     if unchanged:
         fail(f"named inputs equal to the base's: {' '.join(unchanged)}")
     log(f"named inputs proved changed: {' '.join(named_inputs)}")
+
+# Rewiring points
+# A group of changed inputs often differs from the base through one shared
+# net, such as a load enable. Moving that net's loads to a net of the new
+# function mends the whole group with a few cells, where a copy of each
+# input's cone would take several cells per input. A set of loads qualifies
+# when, with those loads moved, every sink that they reach takes the patched
+# function on every signature bit: the changed inputs mended, the other
+# sinks unchanged. Each bit is one pattern, so two passes over the loads'
+# fan-out, with the net at 0 and at 1, give the bits where it must be 1 and
+# those where it is seen at all. A net's loads are tried all together, then
+# those that qualify alone. The new function is a base net, or a patched net
+# served without any base net that a moved load reaches. The fan-outs of two
+# rewirings never meet, and every sink of each is proved below.
+base_users = {}
+for cell, (master, pins, outputs) in base.cells.items():
+    for pin, net in pins.items():
+        if pin not in outputs:
+            base_users.setdefault(net, []).append(cell)
+base_sink_keys = {}
+for key, net in base.sinks.items():
+    base_sink_keys.setdefault(net, []).append(key)
+bterm_nets = {bterm.getNet().getName() for bterm in block.getBTerms() if bterm.getNet() is not None}
+inserted_sinks = {key for key in base.sinks if key.startswith("port:")
+                  and any(fnmatch.fnmatchcase(key[5:], pattern) for pattern in inserted_ports)}
+
+
+def fanin_nets(graph, net, found):
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        if net in graph.driver:
+            master, pins, outputs = graph.cells[graph.driver[net]]
+            stack += [other for pin, other in pins.items() if pin not in outputs]
+    return found
+
+
+def leaf_loads(net):
+    # The (cell, net) pins that read net's function, through buffers and
+    # delay cells, which keep their function and loads
+    pins, stack = set(), [net]
+    while stack:
+        net = stack.pop()
+        for cell in base_users.get(net, []):
+            master, cell_pins, outputs = base.cells[cell]
+            output = next((cell_pins[pin] for pin in outputs if cell_pins.get(pin) is not None), None)
+            if output is not None and buffer_input(base, output) == net:
+                stack.append(output)
+            else:
+                pins.add((cell, net))
+    return frozenset(pins)
+
+
+def buffer_output(cell, net):
+    master, pins, outputs = base.cells[cell]
+    output = next((pins[pin] for pin in outputs if pins.get(pin) is not None), None)
+    return output if output is not None and buffer_input(base, output) == net else None
+
+
+def compress(net, loads):
+    # The same loads, with a buffer moved whole where every pin under it
+    # moves, so that the new function drives the base's buffer tree
+    moved = set()
+
+    def subtree(net):
+        cells, nets, stack = set(), set(), [net]
+        while stack:
+            net = stack.pop()
+            nets.add(net)
+            for cell in base_users.get(net, []):
+                output = buffer_output(cell, net)
+                if output is None:
+                    cells.add((cell, net))
+                else:
+                    stack.append(output)
+        return cells, nets
+
+    def walk(net):
+        for cell in base_users.get(net, []):
+            output = buffer_output(cell, net)
+            if output is None:
+                if (cell, net) in loads:
+                    moved.add((cell, net))
+                continue
+            under, nets = subtree(output)
+            whole = under <= loads and not any(base_sink_keys.get(other) or other in bterm_nets for other in nets)
+            if whole and under:
+                moved.add((cell, net))
+            elif under & loads:
+                walk(output)
+
+    walk(net)
+    return frozenset(moved)
+
+
+def fanout_cone(loads):
+    cells, nets, stack = set(), set(), [cell for cell, net in loads]
+    while stack:
+        cell = stack.pop()
+        if cell in cells:
+            continue
+        cells.add(cell)
+        if len(cells) > rewire_cone:
+            return None
+        master, pins, outputs = base.cells[cell]
+        for pin in outputs:
+            if pins.get(pin) is not None and pins[pin] not in nets:
+                nets.add(pins[pin])
+                stack += base_users.get(pins[pin], [])
+    return sorted(cells, key=base.order.get), nets
+
+
+def cone_values(cells, loads, value):
+    values = {}
+    for cell in cells:
+        master, pins, outputs = base.cells[cell]
+        inputs = {pin: value if (cell, other) in loads else values.get(other, base.signature.get(other, 0))
+                  for pin, other in pins.items() if pin not in outputs}
+        for pin, function in outputs.items():
+            if pins.get(pin) is not None:
+                values[pins[pin]] = function(inputs) & MASK
+    return values
+
+
+def requirement(loads):
+    # (care, value, mended inputs, fan-out nets) where a function read at
+    # these pins gives every sink its patched function, else the first sink
+    # that no such function serves, or None past the cone limit
+    cone = fanout_cone(loads)
+    if cone is None:
+        return None
+    cells, nets = cone
+    low = cone_values(cells, loads, 0)
+    high = cone_values(cells, loads, MASK)
+    care = value = 0
+    mended = []
+    for other in sorted(nets):
+        for key in base_sink_keys.get(other, []):
+            if key not in patched.sinks or key in inserted_sinks:
+                return other
+            want = patched.signature[patched.sinks[key]]
+            seen = low[other] ^ high[other]
+            need = ~(high[other] ^ want) & seen & MASK
+            if (low[other] ^ want) & ~seen & MASK or (need ^ value) & care & seen:
+                return other
+            value |= need
+            care |= seen
+            if key in changed:
+                mended.append(key)
+    return care, value, mended, nets
+
+
+changed_registers = [key for key in changed if key.split("/")[0] not in new_keys]
+base_pool = set()
+patched_pool = set()
+for key in changed_registers:
+    fanin_nets(base, base.sinks[key], base_pool)
+    fanin_nets(patched, patched.sinks[key], patched_pool)
+base_pool -= excluded
+
+# A net's leaf loads are tried all together; while a sink fails, the loads
+# that reach it are left on the net.
+candidates = []
+for net in sorted(base_pool):
+    if net not in base.driver or net in bterm_nets or buffer_input(base, net) is not None:
+        continue
+    loads = leaf_loads(net)
+    while loads:
+        found = requirement(loads)
+        if not isinstance(found, str):
+            break
+        loads = frozenset(pin for pin in loads if found not in fanout_cone([pin])[1])
+    if loads and found is not None and found[2]:
+        candidates.append((net, loads) + found)
+log(f"rewiring: {len(base_pool)} base nets in the changed inputs' cones, {len(candidates)} load sets that mend some")
+
+taken = set()
+mended_keys = set()
+rewirings = []
+for net, users, care, value, mended, nets in sorted(candidates, key=lambda item: (-len(item[4]), len(item[1]), item[0])):
+    if nets & taken or set(mended) & mended_keys:
+        continue
+    forbidden = frozenset(taken | nets)
+    options = []
+    for other in sorted(base_pool - forbidden):
+        for inverted in (False, True):
+            signature = base.signature[other] ^ (MASK if inverted else 0)
+            if not (signature ^ value) & care:
+                node = ("inverter", other, other) if inverted else ("base", other)
+                options.append((1 if inverted else 0, other, node, signature, base.support[other]))
+    planner = Planner(False, forbidden)
+    for other in sorted(patched_pool):
+        if not (patched.signature[other] ^ value) & care and other not in patched.source:
+            options.append((planner.cost(other), other, planner.serve(other), patched.signature[other], patched.support[other]))
+    if not options:
+        continue
+    cost, source, node, signature, support = min(options, key=lambda option: option[:2])
+    before = node_cost_set([Planner(False).serve(patched.sinks[key]) for key in mended])
+    if cost >= before:
+        continue
+    pins = compress(net, users)
+    again = requirement(pins)
+    if isinstance(again, tuple) and sorted(again[2]) == sorted(mended):
+        users, nets = pins, again[3]
+    sinks = [key for other in nets for key in base_sink_keys.get(other, [])]
+    rewirings.append((net, users, node, sinks))
+    for pin in users:
+        moved_loads[pin] = node
+        base.override[pin] = (signature, support)
+    taken |= nets
+    mended_keys |= set(mended)
+    log(f"rewiring {len(users)} loads of {net} to {source}, {cost} cells against {before} for its "
+        f"{len(mended)} inputs: {' '.join(key[4:] for key in sorted(mended))}")
+
+if rewirings:
+    # A rewiring with any sink not proved is dropped.
+    verdicts = prove({key: ("base", base.sinks[key]) for net, users, node, sinks in rewirings for key in sinks}, "rewire")
+    for net, users, node, sinks in list(rewirings):
+        if not all(verdicts[key] for key in sinks):
+            log(f"rewiring {net}: not proved, dropped")
+            rewirings.remove((net, users, node, sinks))
+            for pin in users:
+                del moved_loads[pin]
+                del base.override[pin]
+    proved_sinks = {key for net, users, node, sinks in rewirings for key in sinks}
+    log(f"rewiring proved for {len(rewirings)} load sets, {len(proved_sinks)} sinks")
+
+    # The base's functions after the rewiring, for the cone copy below
+    base.evaluate()
+    match_memo.clear()
+    base_by_signature.clear()
+    for net, signature in base.signature.items():
+        if net not in excluded:
+            base_by_signature.setdefault(signature, []).append(net)
+    for key in proved_sinks:
+        if patched.signature[patched.sinks[key]] != base.signature[base.sinks[key]]:
+            fail(f"{key} proved but its signature differs after the rewiring")
+    log(f"mended by rewiring: {' '.join(key[4:] for key in changed if key in proved_sinks)}")
+    changed = [key for key in changed if key not in proved_sinks]
 
 target_keys = [key for key in sorted(patched.sinks) if key.split("/")[0] in new_keys or key in changed]
 targets, planner = plan_targets(False, target_keys)
@@ -750,6 +1008,16 @@ def realize(node):
 
 
 rewired = []
+for net, users, node, sinks in rewirings:
+    function = realize(node)
+    moved = [iterm for read in {net for cell, net in users} for iterm in block.findNet(read).getITerms()
+             if iterm.isInputSignal() and (plain(iterm.getInst().getName()), read) in users]
+    if len(moved) < len(users):
+        fail(f"{len(users) - len(moved)} loads of {net} not found")
+    for iterm in moved:
+        iterm.disconnect()
+        iterm.connect(function)
+    rewired.append(f"{len(moved)} loads of {net} -> {function.getName()}")
 for key, node in targets.items():
     net = realize(node)
     if key.split("/")[0] in new_registers:
@@ -792,7 +1060,7 @@ def collect_base(node, seen):
 
 
 seen_nodes = set()
-for node in targets.values():
+for node in list(targets.values()) + [rewiring[2] for rewiring in rewirings]:
     collect_base(node, seen_nodes)
 log(f"cells added: {len(new_cells)}, {registers} registers and {len(new_cells) - registers} gates "
     f"(plan: 4 flag registers, 30 to 60 gates)")
