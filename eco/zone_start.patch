@@ -3,10 +3,10 @@ It is taken against the frozen sources after eco/loop_status.patch with build/ec
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d0ca91..53fce29 100644
+index 5d0ca91..22dbac5 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -538,27 +538,48 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+@@ -538,27 +538,58 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
  its set load, its updates and the reset, and holds while the loops are stopped. Every new path
  goes from one sclk register to another within one cycle.
  
@@ -22,8 +22,12 @@ index 5d0ca91..53fce29 100644
 +The count register loads behind the start in the counter's priority chain, so the mend changes
 +the input cones of ``zone_busy``, ``zone_done``, ``h_running`` and the 24 bits of
 +``zone_count``, and through the read-back those of bits 1:0 of the slave's read-data register
-+(``ahb_hrdata``), all of them hclk registers. The ECO copies those cones like the flags'. The
-+base gates that drove the changed inputs stay in place with their outputs open, since the
++(``ahb_hrdata``), all of them hclk registers. Most of them differ from the base through one
++net. The count's load enable reaches the 24 count bits and ``h_running`` through nine buffers,
++and the ECO moves those buffers' inputs to a new enable of four cells. Two loads of a net in the
++start logic move to a base net that already has the new function, which mends ``zone_done``
++and ``ahb_hrdata[1]``. ``zone_busy`` and ``ahb_hrdata[0]`` take copies of their cones like the
++flags'. The base gates left without loads stay in place with their outputs open, since the
 +level removes no cell.
 +
  The ECO's bounds
@@ -39,20 +43,25 @@ index 5d0ca91..53fce29 100644
 -them (they carry coefficient and capture read data), so they only gain an OR at their inputs.
 -The ECO's hold stages add a buffer only where a register pin has less than 5 ps of hold, and a
 -trial route of the ECO found none. So ``cells_added`` is at most 57. Fillers are not counted.
-+Cells added. The cells are the fan-in cones of the four flag registers, the four read-data
-+inputs and the zone counter's registers above, copied from the patched synthesis, with a base
-+net reused wherever a cone reaches a base register or a net that the base already has. That
-+gives 219 cells, the four flag flops and 215 gates, where the flags alone took 57
-+before the zone start joined the ECO. The read-back changes ``ahb_hrdata[1:0]`` only for a word
-+read of ZONE_CTRL in the cycle after a start while REFCLK_READY is 0, which the random signatures
-+never meet, so the stage takes those two inputs by name, proves that they differ from the
-+base's, and copies their cones whole. The plan's estimate for the flags was four flops and 30 to 60 gates; the
-+read-data register's bits [27:24] were expected as new flops, but the base synthesis keeps them
-+(they carry coefficient and capture read data), so they only gain an OR at their inputs. The
-+ECO's hold stages add a delay cell where a register pin has less than 5 ps of hold. On a trial
-+build of the stages they found 11 such pins, all of them zone count bits in the shift
-+mode, so
-+``cells_added`` is at most 219 + 11 = 230. Fillers are not counted.
++Cells added. The cell stage copies the fan-in cones of the changed and new register inputs
++from the patched synthesis, with a base net reused wherever a cone reaches a base register or a
++net that the base already has. Where a group of changed inputs differs from the base through one
++net, it moves that net's loads to a net of the new function instead and proves every register
++input that those loads reach. The plan's estimate for the flags was four flops and 30 to 60
++gates. The read-data register's bits [27:24] were expected as new flops, but the base synthesis
++keeps them (they carry coefficient and capture read data), so they only gain an OR at their
++inputs. The read-back changes ``ahb_hrdata[1:0]`` only for a word read of ZONE_CTRL in the
++cycle after a start while REFCLK_READY is 0, which the random signatures never meet, so the
++stage takes those two inputs by name and proves that they differ from the base's.
++``ahb_hrdata[1]`` is mended by the moved loads, and ``ahb_hrdata[0]`` takes a copy of its whole
++read cone, 80 cells.
++
++The stage adds 143 cells: the four flag flops, their cones and the read-data ORs, the new
++enable's four cells, one for ``zone_busy`` and the 80 of ``ahb_hrdata[0]``. The ECO's hold
++stages add a delay cell where a register pin has less than 5 ps of hold, and found none.
++``cells_added`` is at most 230, the bound set before the rewiring, when the stage copied every
++changed cone (219 cells) and a trial build's hold stages added 11 delay cells. Fillers are not
++counted.
  
  Nets rerouted. The route stage routes the nets whose pins changed and strips the wires of
  every net of the cells beside a changed cell (1 um to either side, and one row above and
@@ -61,9 +70,10 @@ index 5d0ca91..53fce29 100644
 -632 nets beside the 64 changed cells. ``nets_rerouted`` is therefore at most 175 + 632 = 807.
 -Sign-off counted 626 rerouted nets on the trial's database, and no clock net moved there other
 -than the two leaves that gained a flop.
-+cone copy and the scan stitching change 491 nets (219 of them new). On the trial build the
-+route stage stripped 1312 nets beside the 255 changed cells, and the hold stages added and
-+stripped 199 more, the nets of the delay cells and of the cells beside them. ``nets_rerouted`` is therefore at most 491 + 1312 + 199 = 2002.
++stage's cells, the moved loads and the scan stitching change 325 nets (143 of them new), and
++the route stage stripped 1,206 more nets beside the 163 changed cells. ``nets_rerouted`` is at
++most 2,002, the bound set with the cells' bound: 491 changed nets, 1,312 stripped by the route
++stage and 199 by the hold stages on that trial build.
  
  Floorplan
  ---------
