@@ -133,9 +133,31 @@ def pin_direction(master_name, pin):
 # rare conditions are still seen.
 SEGMENT = 4096
 MASK = (1 << 4 * SEGMENT) - 1
+examples = []        # counterexamples of the named inputs' proof: {source key: 0 or 1}
+EXAMPLE_BITS = 256   # patterns drawn around each counterexample
 
 
 def source_bits(key):
+    return random_bits(key) | example_bits(key) << 4 * SEGMENT
+
+
+# Around each counterexample, the first pattern is the counterexample itself
+# and every later one flips each source with a probability of 1/16, so that
+# the rare condition that it found is met on both sides of every input.
+def example_bits(key):
+    generator = random.Random("example:" + key)
+    bits = 0
+    for index, example in enumerate(examples):
+        flips = generator.getrandbits(EXAMPLE_BITS)
+        for _ in range(3):
+            flips &= generator.getrandbits(EXAMPLE_BITS)
+        flips &= ~1
+        value = ((1 << EXAMPLE_BITS) - 1 if example[key] else 0) ^ flips if key in example else generator.getrandbits(EXAMPLE_BITS)
+        bits |= value << index * EXAMPLE_BITS
+    return bits
+
+
+def random_bits(key):
     generator = random.Random(key)
     draw = lambda: generator.getrandbits(SEGMENT)
     uniform = draw()
@@ -353,16 +375,21 @@ new_keys = frozenset(new_registers)
 missing = sorted(base_registers - patched_registers)
 if missing:
     fail(f"{len(missing)} base registers not in the patched synthesis, first {missing[0]}")
-changed = []
-for key, net in sorted(patched.sinks.items()):
-    if key.split("/")[0] in new_registers or key.endswith(("/SE", "/SI")):
-        continue
-    if key.startswith("port:") and any(fnmatch.fnmatchcase(key[5:], pattern) for pattern in inserted_ports):
-        continue
-    if key not in base.sinks:
-        fail(f"{key} of the patched synthesis has no counterpart in the base")
-    if patched.support[net] & new_keys or patched.signature[net] != base.signature.get(base.sinks[key]):
-        changed.append(key)
+def changed_inputs():
+    found = []
+    for key, net in sorted(patched.sinks.items()):
+        if key.split("/")[0] in new_registers or key.endswith(("/SE", "/SI")):
+            continue
+        if key.startswith("port:") and any(fnmatch.fnmatchcase(key[5:], pattern) for pattern in inserted_ports):
+            continue
+        if key not in base.sinks:
+            fail(f"{key} of the patched synthesis has no counterpart in the base")
+        if patched.support[net] & new_keys or patched.signature[net] != base.signature.get(base.sinks[key]):
+            found.append(key)
+    return found
+
+
+changed = changed_inputs()
 
 # Inputs that the signatures cannot tell apart, named in the settings. Each
 # must be proved to differ from the base's (below), or the stage fails.
@@ -390,9 +417,18 @@ for inst in block.getInsts():
         net = iterm.getNet()
         if net is not None and (iterm.getSigType() == "CLOCK" or iterm.getMTerm().getName() in ("SI", "SE")):
             excluded.add(net.getName())
-for net, signature in base.signature.items():
-    if net not in excluded:
-        base_by_signature.setdefault(signature, []).append(net)
+
+
+def index_base():
+    base_by_signature.clear()
+    match_memo.clear()
+    for net, signature in base.signature.items():
+        if net not in excluded:
+            base_by_signature.setdefault(signature, []).append(net)
+
+
+match_memo = {}
+index_base()
 
 
 def buffer_input(graph, net):
@@ -411,9 +447,6 @@ def buffer_depth(net):
     while (net := buffer_input(base, net)) is not None and depth < 64:
         depth += 1
     return depth
-
-
-match_memo = {}
 
 
 def base_match(net, inverted=False, forbidden=frozenset()):
@@ -621,7 +654,8 @@ class Miter:
         return name
 
 
-def prove(chosen, label):
+def prove(chosen, label, models=None):
+    # models, if given, collects a counterexample of each output not proved
     miter = Miter()
     outputs = []
     for index, (key, node) in enumerate(chosen.items()):
@@ -639,20 +673,43 @@ def prove(chosen, label):
     script = " ".join(f"read_liberty -ignore_miss_func {lib};" for lib in env["SLOW_LIBS"].split()
                       if re.search(r"_(AO|OA|INVBUF|SIMPLE)_", lib))
     script += f" read_verilog {path}; hierarchy -top miter; flatten;"
-    script += "".join(f" sat -prove {name} 0;" for name in outputs)
+    show = " -show-inputs" if models is not None else ""
+    script += "".join(f" sat -prove {name} 0{show};" for name in outputs)
     result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True, env=dict(env, TMPDIR="/tmp"))
     verdicts = re.findall(r"SAT proof finished - (?:no model found: (SUCCESS)|model found: (FAIL))", result.stdout)
     if result.returncode or len(verdicts) != len(outputs):
         fail(f"the {label} proof did not run: {result.stdout[-2000:]}{result.stderr[-2000:]}")
+    if models is not None:
+        keys = {name: key for key, name in miter.inputs.items()}
+        for chunk in result.stdout.split("SAT proof finished - ")[1:]:
+            if chunk.startswith("model found"):
+                values = dict(re.findall(r"^\s*\\(s\d+)\s+(\d+)\s", chunk, re.M))
+                if set(values) != set(keys):
+                    fail(f"the {label} proof's counterexample names {len(values)} of {len(keys)} inputs")
+                models.append({keys[name]: int(value) for name, value in values.items()})
     return {key: success == "SUCCESS" for key, (success, _) in zip(chosen, verdicts)}
 
 
+# The named inputs' counterexamples join the signatures as patterns of their
+# own, so that the rare condition under which they differ is seen by the
+# rewiring and the cone copy below, as the random patterns' conditions are.
 if named_inputs:
-    same = prove({f"reg:{name}": ("base", base.sinks[f"reg:{name}"]) for name in named_inputs}, "named")
+    models = []
+    same = prove({f"reg:{name}": ("base", base.sinks[f"reg:{name}"]) for name in named_inputs}, "named", models)
     unchanged = [key[4:] for key, equal in same.items() if equal]
     if unchanged:
         fail(f"named inputs equal to the base's: {' '.join(unchanged)}")
     log(f"named inputs proved changed: {' '.join(named_inputs)}")
+    examples.extend(models)
+    MASK = (1 << 4 * SEGMENT + len(examples) * EXAMPLE_BITS) - 1
+    patched.evaluate()
+    base.evaluate()
+    index_base()
+    changed = changed_inputs()
+    unseen = [name for name in named_inputs if f"reg:{name}" not in changed]
+    if unseen:
+        fail(f"named inputs still equal on the signatures with {len(examples)} counterexamples: {' '.join(unseen)}")
+    log(f"{len(examples)} counterexamples added to the signatures; changed inputs now: {' '.join(key[4:] for key in changed)}")
 
 # Rewiring points
 # A group of changed inputs often differs from the base through one shared
@@ -885,11 +942,7 @@ if rewirings:
 
     # The base's functions after the rewiring, for the cone copy below
     base.evaluate()
-    match_memo.clear()
-    base_by_signature.clear()
-    for net, signature in base.signature.items():
-        if net not in excluded:
-            base_by_signature.setdefault(signature, []).append(net)
+    index_base()
     for key in proved_sinks:
         if patched.signature[patched.sinks[key]] != base.signature[base.sinks[key]]:
             fail(f"{key} proved but its signature differs after the rewiring")
