@@ -3,10 +3,10 @@ It is taken against the frozen sources after eco/loop_status.patch with build/ec
 Apply with: patch -p1 -d build/eco/src < eco/zone_start.patch, after those.
 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d0ca91..22dbac5 100644
+index 5d0ca91..46cb0fd 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -538,27 +538,58 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
+@@ -538,27 +538,57 @@ The loops tree runs from k+1 to the end of the sector and in every reset, so TIM
  its set load, its updates and the reset, and holds while the loops are stopped. Every new path
  goes from one sclk register to another within one cycle.
  
@@ -26,8 +26,8 @@ index 5d0ca91..22dbac5 100644
 +net. The count's load enable reaches the 24 count bits and ``h_running`` through nine buffers,
 +and the ECO moves those buffers' inputs to a new enable of four cells. Two loads of a net in the
 +start logic move to a base net that already has the new function, which mends ``zone_done``
-+and ``ahb_hrdata[1]``. ``zone_busy`` and ``ahb_hrdata[0]`` take copies of their cones like the
-+flags'. The base gates left without loads stay in place with their outputs open, since the
++and ``ahb_hrdata[1]``. ``zone_busy`` and ``ahb_hrdata[0]`` take copies of the parts of their
++cones that changed, like the flags'. The base gates left without loads stay in place with their outputs open, since the
 +level removes no cell.
 +
  The ECO's bounds
@@ -51,17 +51,16 @@ index 5d0ca91..22dbac5 100644
 +gates. The read-data register's bits [27:24] were expected as new flops, but the base synthesis
 +keeps them (they carry coefficient and capture read data), so they only gain an OR at their
 +inputs. The read-back changes ``ahb_hrdata[1:0]`` only for a word read of ZONE_CTRL in the
-+cycle after a start while REFCLK_READY is 0, which the random signatures never meet, so the
-+stage takes those two inputs by name and proves that they differ from the base's.
-+``ahb_hrdata[1]`` is mended by the moved loads, and ``ahb_hrdata[0]`` takes a copy of its whole
-+read cone, 80 cells.
++cycle after a start while REFCLK_READY is 0, which random patterns never meet. The stage takes
++those two inputs by name, proves that they differ from the base's, and adds the proof's
++counterexamples to its patterns, so that both are planned like the other inputs.
 +
-+The stage adds 143 cells: the four flag flops, their cones and the read-data ORs, the new
-+enable's four cells, one for ``zone_busy`` and the 80 of ``ahb_hrdata[0]``. The ECO's hold
-+stages add a delay cell where a register pin has less than 5 ps of hold, and found none.
-+``cells_added`` is at most 230, the bound set before the rewiring, when the stage copied every
-+changed cone (219 cells) and a trial build's hold stages added 11 delay cells. Fillers are not
-+counted.
++The stage adds 75 cells: 58 for the flags (the four flops, their cones and the read-data ORs)
++and 17 for the zone start (the new enable's four cells, one for ``zone_busy`` and 12 for
++``ahb_hrdata[0]``). The ECO's hold stages add a delay cell where a register pin has less than
++5 ps of hold, and found none. ``cells_added`` is at most 230, the bound set before the rewiring,
++when the stage copied every changed cone (219 cells) and a trial build's hold stages added 11
++delay cells. Fillers are not counted.
  
  Nets rerouted. The route stage routes the nets whose pins changed and strips the wires of
  every net of the cells beside a changed cell (1 um to either side, and one row above and
@@ -70,10 +69,10 @@ index 5d0ca91..22dbac5 100644
 -632 nets beside the 64 changed cells. ``nets_rerouted`` is therefore at most 175 + 632 = 807.
 -Sign-off counted 626 rerouted nets on the trial's database, and no clock net moved there other
 -than the two leaves that gained a flop.
-+stage's cells, the moved loads and the scan stitching change 325 nets (143 of them new), and
-+the route stage stripped 1,206 more nets beside the 163 changed cells. ``nets_rerouted`` is at
-+most 2,002, the bound set with the cells' bound: 491 changed nets, 1,312 stripped by the route
-+stage and 199 by the hold stages on that trial build.
++stage's cells, the moved loads and the scan stitching change 228 nets (75 of them new), and the
++route stage stripped 859 more nets beside the 95 changed cells. ``nets_rerouted`` is at most
++2,002, the bound set with the cells' bound: 491 changed nets, 1,312 stripped by the route stage
++and 199 by the hold stages on that trial build.
  
  Floorplan
  ---------
