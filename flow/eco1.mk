@@ -30,7 +30,8 @@ ECO1_WIDE_INVERTER_CELL = INVx3_ASAP7_75t_R
 ECO1_WIDE_FANOUT = 8
 # The zone start changes ZONE_CTRL's read-back only in the cycle after a start
 # while REFCLK_READY is 0, and only for a word read of ZONE_CTRL, which the
-# random signatures never met, so those read-data inputs are named here.
+# random signatures never met, so those read-data inputs are named here. The
+# counterexamples of their proof then join the signatures.
 ECO1_CHANGED_INPUTS = ahb_hrdata[0]/D ahb_hrdata[1]/D
 ECO1_INSERTED_PORTS = scan_in* scan_out*
 # A rewired net's loads may reach at most this many cells before the sinks.

@@ -315,6 +315,17 @@ deck in a sign-off run.
      - 0 router markers
      - 129 cells added, 0 moved or removed
      - ``ir`` passed (figure not read)
+   * - :doc:`z02_rewiring`
+     - ECO 1 with the zone start mend, rewired, and the spare level on it, on Z01's base
+     - SIGNOFF PASS at ``rdc_eco1`` (30 checks) and ``rdc_spare`` (30 checks); the third Z01
+       build failed ``goals`` (233 cells)
+     - +5.5 ps (``rdc_eco1``), +5.4 ps (``rdc_spare``)
+     - 0
+     - +5.0 ps (FF, shift, ``rdc_spare``)
+     - not run
+     - 0 router markers
+     - 75 cells added to the base, 390 more on the spares; 0 moved or removed
+     - 2.451% (VDD)
 
 Bench runs are sign-off's own (``signoff run signoff/rdc.toml --only lock,design,bench,mutants``)
 and are summarized in the README. ``outline.rst`` gives the outline at RTL freeze, and

@@ -186,8 +186,8 @@ the same pins, none of them clock nets). Its timing, sign-off and own checks wer
 Not run or not done
 -------------------
 
-- ``rdc_eco1`` with the mend is not signed off. The third build has to be finished, signed off
-  and checked, and its hand-off views read back.
+- ``rdc_eco1`` with the mend is not signed off here. Run Z02 (``runs/z02_rewiring.rst``)
+  finished the third build, signed it off and took it further.
 - The cell stage finds changed inputs by random signatures and proves only those it finds, or
   that the settings name. A proof over every register input would not need the names.
 - The spare level was not rebuilt on this ECO 1, and ``rdc_spare``'s figures are S01's, on the

@@ -11,120 +11,116 @@ commit ca4b888 (`runs/outline.rst`), and one RTL change followed (commit 50894d7
 ECO 1 adds the loop status flags in LOOP_STATUS[27:24] to the signed-off layout as level
 `rdc_eco1`, by a patch to a copy of the frozen sources (`eco/README.rst`). A second patch on that
 copy mends the zone counter's start, which dropped a ZONE_CTRL start answered OKAY when a refclk
-reset reached hclk in between; ECO 1's layout with the mend is built but not yet signed off.
-Level `rdc_spare` adds 26 islands of spare cells to ECO 1's routed layout (364 spares and 26
+reset reached hclk in between. Level `rdc_spare` adds 26 islands of spare cells to ECO 1's routed layout (364 spares and 26
 ties), with no cell of the design moved and no base net rerouted, so that a later fix changes
 only metal and via masks (specification, "Spare cells"). ECO 2, the gain loop flags in LOOP_STATUS[29:28], has its patch
 (`eco/gain_status.patch`) and its copy's checks; its metal-only layout on the spares is not built
 yet.
 
-![routed rdc_spare, run S01: the 364 spare cells over the floorplan and their 26 tie nets](runs/spare_route.png)
+![routed rdc_spare, run Z02: the 364 spare cells over the floorplan and their 26 tie nets](runs/spare_route.png)
 
 ## Targets and results
 
 `rdc` is signed off at its build of commit ac4f447. Its figures come from run F08
 (`runs/f08_full_signoff.rst`), `make signoff` on a clone of commit 041933d that moved to ac4f447
 once the first routed repair had shown what that commit fixes. A clean clone of ac4f447 rebuilt
-every database up to `final.odb` byte for byte. `rdc_eco1`'s figures come from run E02
-(`runs/e01_eco1.rst`), the stages of commit 8fccafd on a clean rebuild of F08's database, signed
-off with the configuration and patch of commit 5cb6993. Run R13 (`runs/r13_release.rst`), one
-`make signoff` from a clean clone of commit 3ae12f7, made both databases again byte for byte.
-`rdc_spare`'s figures come from run S01 (`runs/s01_spare.rst`), the spare stage of commit
-9899f06 on a rebuilt build of release 1.3 whose base and ECO 1 databases came out equal to R13's,
-signed off with the configuration and record of commit d82606a. Both figures are of ECO 1 without
-the zone start mend, whose layout (run Z01, `runs/z01_zone_start.rst`) is not yet signed off. The base's skew and idle-power figures come from Z01, measured on F08's database with
-the checks of commit 1235ae1; the other levels' are the former measures, marked so.
+every database up to `final.odb` byte for byte, and so did run Z01 (`runs/z01_zone_start.rst`),
+whose skew and idle-power figures, measured on that database with the checks of commit 1235ae1,
+are the base's here. `rdc_eco1` and `rdc_spare` carry the zone start mend, and their figures come
+from run Z02 (`runs/z02_rewiring.rst`): ECO 1's stages of commit cffe477 and the spare stage on
+Z01's base database, signed off and checked with the configurations and patches of commit
+15a13b7. Release 1.3 (commit 3ae12f7, run R13) is ECO 1 without the mend.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
 target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at that level.
 
 | target | limit | `rdc` | `rdc_eco1` | `rdc_spare` | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13) | 28 checks (E02), 29 with `--release`; 30 (R13) | 30 checks (S01) | `signoff run`, and `--release` |
-| func setup; hold (SS / TT / FF) | no negative slack | +8.6 / +218.6 / +267.6; +23.8 / +12.0 / +5.9 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | +2.8 / +218.4 / +267.5; +24.1 / +12.0 / +5.8 ps | `slack` |
-| shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.8 (R13); +15.8 / +9.7 / +5.3 ps | +4,481.7; +15.7 / +9.7 / +5.2 ps | `slack` |
+| sign-off | SIGNOFF PASS | 28 checks (F08); 29 (R13, Z01) | 30 checks | 30 checks | `signoff run`, and `--release` |
+| func setup; hold (SS / TT / FF) | no negative slack | +8.6 / +218.6 / +267.6; +23.8 / +12.0 / +5.9 ps | +5.5 / +218.2 / +267.3; +23.8 / +12.0 / +5.8 ps | +5.4 / +218.4 / +267.5; +23.8 / +12.0 / +5.8 ps | `slack` |
+| shift setup (SS); hold (SS / TT / FF) | no negative slack | +4,482.1; +15.9 / +10.3 / +5.6 ps | +4,481.6; +15.0 / +9.2 / +5.2 ps | +4,481.6; +15.0 / +9.6 / +5.0 ps | `slack` |
 | slew, capacitance, fanout | Liberty's limits | no pin over | pass | pass | `electrical` |
-| clock-pin slew at TT | 60 ps | 29.7 ps | pass | 29.7 ps | `clocks` |
+| clock-pin slew at TT | 60 ps | 29.7 ps | 29.7 ps | 29.7 ps | `clocks` |
 | sclk insertion; trunk, gate spread | 350; 150, 20 ps | 342.8; 125.5, 5.8 ps | 342.8; 125.6, 5.8 ps | 342.8; 125.7, 5.8 ps | trunk report (SS, OCV) |
-| sclk skew between registers, setup; hold (SS, OCV, common path removed) | 80 ps | 76.3; 77.7 ps (Z01) | 71.3 ps as the spread of early and late midpoints (former measure) | 71.4 ps (former measure) | trunk report |
-| port registers from the mean sclk arrival | 47.1 ps (5%) | 12.2 ps (84 registers); sign-off 34.9 ps (SS, 101 registers) | 12.1 ps | 12.2 ps | trunk report, `clocks` |
+| sclk skew between registers, setup; hold (SS, OCV, common path removed) | 80 ps | 76.3; 77.7 ps | 76.1; 77.5 ps | 76.1; 77.5 ps | trunk report |
+| port registers from the mean sclk arrival | 47.1 ps (5%) | 12.2 ps (84 registers); sign-off 34.9 ps (SS, 101 registers) | 12.2 ps; 34.8 ps | 12.1 ps | trunk report, `clocks` |
 | static IR drop | 2.5% per rail | VDD 2.451% at `u_sram_c2`, VSS 2.247% at `u_sram_c0`; each SRAM at 3 mW | VDD 2.451% | VDD 2.451% | `ir` |
 | DRC | no class beyond a stock block's | none beyond a stock block's in the windows drawn; no V1 corner spacing on the whole die (F02) | pass | pass | `drc`, `runs/drc_v1_study.rst` |
 | routing, LVS | no marker, no open or short | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | 0 router markers; LVS by tracing | `routing`, `lvs` |
-| cells added, moved, removed; nets rerouted | the level's bounds: 57, 0, 0; 807 (`rdc_eco1`), 390, 0, 0; 26 (`rdc_spare`) |  | 57, 0, 0; 682 | 390, 0, 0; 26 (the tie nets) | `frozen`, `goals` |
-| idle power | 15% of full load at SS, 0.63 V, 100 C | 8.59% (Z01; SRAMs left out) | 6.93% at TT (former measure) | 6.93% at TT, the spares' leakage in it (former measure) | `make idle-power` |
+| cells added, moved, removed; nets rerouted | the level's bounds: 230, 0, 0; 2,002 (`rdc_eco1`), 390, 0, 0; 26 (`rdc_spare`) |  | 75, 0, 0; 927 | 390, 0, 0; 26 (the tie nets) | `frozen`, `goals` |
+| idle power | 15% of full load at SS, 0.63 V, 100 C | 8.59% (SRAMs left out) | 8.60% | 8.62%, the spares' leakage in it | `make idle-power` |
 | wake | 3 cycles | 2.043 (coef), 1.992 to 2.008 elsewhere | 1.992 to 2.043 | 1.992 to 2.043 | `make wake-netlist` (SS) |
 | SLVT share | 25% | 0% | 0% | 0% | `make slvt-final` |
 | four-state reset (D1) | no control output unknown | pass | pass | pass (on ECO 1's synthesis) | `make reset-sim` |
 | scan | every flop on a shifting chain | 8 chains of 446 to 447 flops, 8 lock-up latches; shift simulation passes | chains 4 and 5 at 449; shift simulation passes | as `rdc_eco1`; 52 unused spare flops tied; shift simulation passes | `make scan-sim-final` |
 | throughput | at least 4.0 samples per cycle | 4.0 | 4.0 | 4.0 | bench, `runs/signoff.csv` |
 | timing-loop latency | 13 cycles | 12 (stage 0 to the PI code register) | not recorded | not recorded | bench against the model |
-| size | about 35,000 cells (FIR_TAPS 10), at most 70,000 | 34,059 synthesized, 37,078 placed | 34,131 synthesized, 37,135 placed | 34,131 synthesized, 37,525 placed (390 spares and ties) | `size`, `placement` |
+| size | about 35,000 cells (FIR_TAPS 10), at most 70,000 | 34,059 synthesized, 37,078 placed | 33,941 synthesized, 37,153 placed | 33,941 synthesized, 37,543 placed (390 spares and ties) | `size`, `placement` |
 | outline | 2:1, 53% at the start, 20,177 um2 | 200.88 x 100.44 um (20,176 um2), 52.9% | kept (`frozen`) | kept (`frozen`) | `goals`, `scripts/check_floorplan.py` |
 | coverage; mutants | 90% lines and branches; 85% and 70% | 99.5% and 99.0%; 90% and 85% | pass | pass | `coverage`, `mutants` |
-| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic (S01's build) | `make handoff-check`, `eco1-handoff-check` |
+| hand-off views read back | no model optimistic, at most 8 ps pessimistic | release 1.2's views (H01): every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | every row passes, at most 0.001 ps pessimistic | `make handoff-check`, `eco1-handoff-check`, `spare-handoff-check` |
 
 Limits without "at least" are upper bounds.
 
 ## What is closed and what is open
 
-Closed, with each fix in `doc/releases.rst`:
+Closed, with each fix in `doc/releases.rst` or its run record:
 
-- Both released levels are signed off, and ECO 1 moved or removed no base cell.
-- `rdc_spare` is signed off on a rebuilt build of release 1.3 (run S01, `runs/s01_spare.rst`):
-  390 cells added in free sites, none moved or removed, the 26 tie nets routed with every other
-  net held, so no base net's wiring changed, and the clock tree, trunk report and chains as
-  ECO 1's. Its own checks pass. No tie wire comes within 0.05 um of a read path into
-  `s_rsp_rdata` that is within 30 ps of failing at SS.
-- Timing in both modes at every corner (F07, F08), the tclk run's slew (F06), insertion and skew
-  (C06), the VSS drop (F08), and release 1.1's optimistic timing models (H01).
-- ECO 1's new nets left without wires (E01). The route stage now stops on any such net.
+- The three built levels (`rdc`, `rdc_eco1`, `rdc_spare`) are signed off, and neither ECO moved
+  or removed a base cell. `rdc_eco2` is not built.
 - The zone start fault: ECO 1's copy takes REFCLK_READY out of the start condition and of the
   read-back (`eco/zone_start.patch`), so a start answered OKAY reads BUSY 1, DONE 0 and is then
   abandoned by the reset. The bench's zone run sweeps a start across a refclk reset at 65
-  offsets; it failed at four of them before the mend and passes after it (run Z01).
-- Skew is measured between registers with the sign-off derates and idle power at SS, the
-  targets' conditions. On the base both meet their limits (Z01).
+  offsets; it failed at four of them before the mend and passes after it (run Z01), on the RTL
+  and, in sign-off's `gatesim`, on both ECO levels' final netlists (run Z02).
+- ECO 1 with the mend (run Z02): 75 cells added, 58 for the flags and 17 for the zone start,
+  where the cone copy of run Z01 took 219 and its hold stages 14 more, which broke the bound of
+  230. The cell stage now moves the loads of one base net to a net of the new function where
+  that mends a group of changed inputs (the count enable's nine buffers serve the 24 count bits
+  and `h_running`), and adds the named inputs' counterexamples to its patterns. No hold cell
+  was needed.
+- `rdc_spare` is signed off on that ECO 1 (run Z02): 390 cells added in free sites, none moved
+  or removed, the 26 tie nets routed with every other net held, so no base net's wiring
+  changed, and the clock tree, trunk report and chains as ECO 1's. Its own checks pass. No tie
+  wire comes within 0.05 um of a read path into `s_rsp_rdata` that is within 30 ps of failing
+  at SS.
+- Skew is measured between registers with the sign-off derates, and idle power at SS, the
+  targets' conditions. Both meet their limits at every level (Z01, Z02).
+- Timing in both modes at every corner (F07, F08), the tclk run's slew (F06), insertion and skew
+  (C06), the VSS drop (F08), and release 1.1's optimistic timing models (H01).
+- ECO 1's new nets left without wires (E01). The route stage now stops on any such net.
 - The sign-off bench samples a bridged read anywhere in a window of about 22 to 27 sclk edges,
   so a flag one or two edges off would not show. The patched copy's probe bench
   (`make eco-probes`) compares the four flag registers with the model at every sclk edge.
 
 Open:
 
-- ECO 1's layout with the zone start mend is not signed off, and release 1.3 (commit 3ae12f7) is
-  the signed-off ECO 1. In run Z01 the first build's sign-off found two read-data inputs that the
-  cell stage's random signatures missed (`ahb_hrdata[1:0]`, in `equiv`, `rtl` and the zone run at
-  gate level) and one copied inverter over the slew limit. The second build, with those inputs
-  named and proved and a wider inverter, passed every check that ran but `port_buffers`: its
-  copied cones read 20 `ahb_haddr` port nets directly. The stages of this commit join new pins
-  behind the port buffers; their build was not finished, so `make signoff` is not proved at
-  `rdc_eco1` on this commit.
+- Release 1.4 (the three levels with the mend) is not made. It needs one `make signoff` of the
+  three levels from a clean checkout, then `make eco1-handoff`, `spare-handoff`, their
+  read-backs and `signoff run --release` at each level. The hand-off views of Z02's ECO 1 and
+  spare databases passed their read-back. Release 1.3 (commit 3ae12f7) is ECO 1 without the
+  mend.
 - The cell stage finds changed register inputs by random signatures and proves only those it
-  finds or that its settings name (`ECO1_CHANGED_INPUTS`); a proof over every register input
-  would need no names.
-- `rdc_spare` stands on ECO 1 without the mend, and neither level has been measured with the
-  new skew and idle-power checks.
-- `rdc_spare` is not released. Release 1.4 needs one `make signoff` of the three levels from a
-  clean checkout, started early in a session (about 3 h 10 min), then `make spare-handoff`,
-  `spare-handoff-check` and `signoff run signoff/rdc_spare.toml --release`. On S01's build the
-  hand-off views passed their read-back; the clean run and `--release` have not been run.
+  finds or that its settings name (`ECO1_CHANGED_INPUTS`, whose counterexamples then join the
+  patterns); a proof over every register input would need no names. Its proof refused two of
+  the four rewirings that the signatures proposed in Z02, and those inputs took copies of their
+  changed cones.
 - Finding E6 (the read path that ECO 2's bits join): a trial of ECO 2's metal-only stage on the
-  spares closed func SS setup at +2.4 ps, but on the database of the spare stage's first route,
-  not on S01's, and the trial's stage is not yet in this repository. It must run again on the
-  signed-off spare database before release 1.4.
+  spares closed func SS setup at +2.4 ps, but on the database of an earlier spare route, and the
+  trial's stage is not in this repository. It must run on the signed-off spare database.
 - ECO 2's metal-only layout (level `rdc_eco2`) is not built. Its patch and the patched copy's
   bench, coverage, mutants and probes run in CI.
-- Registers inside the three SRAM channels are up to 53.1 um from the nearest island, since no
-  island may stand in a channel; every other register is within 22.9 um.
+- Registers inside the three SRAM channels are up to 52.3 um from the nearest island, since no
+  island may stand in a channel; every other register is within 21.7 um.
 - The spare level's four-state reset run takes ECO 1's synthesis, because the script finds the
   reset flops by the synthesized cells' names. The spares have no reset and every input tied.
 - The spare stage holds the other nets as special wiring, to which the router applies its
   spacing and end-of-line rules only in part. The router's own rule check around each island
-  after the splice stands in for it, counting only markers at spares or tie nets; that check
-  also reports 174 markers between base nets alone on ECO 1's routed database, which sign-off
-  passes.
+  after the splice stands in for it, counting only markers at spares or tie nets, and the stage
+  moves the spares at a marker and routes again (five attempts in Z02). That check also reports
+  182 markers between base nets alone on ECO 1's routed database, which sign-off passes.
 - Insertion is 342.8 ps of 350 ps, and skew between registers 76.3 ps (setup) and 77.7 ps (hold)
-  of 80 ps, with 7.2, 3.7 and 2.3 ps left. The coefficient tree is the latest, and its far
+  of 80 ps on the base (76.1 and 77.5 ps on the ECO levels), with 7.2, 3.7 and 2.3 ps left. The coefficient tree is the latest, and its far
   branches and the SRAM row set them. OpenSTA's `report_clock_skew` also counts the clock gates'
   enable checks and gives 190.8 ps; those checks are timed and pass, and the skew target is
   taken between registers.
@@ -163,7 +159,7 @@ Releases are named by commit. `doc/releases.rst` has the notes of each.
 
 | release | commit | level | run | signed off |
 |---|---|---|---|---|
-| 1.4 (not released) | | `rdc`, `rdc_eco1`, `rdc_spare` | S01 on a rebuilt build of 1.3 | `rdc_spare` signed off in S01, no clean run or `--release` yet |
+| 1.4 (not released) | | `rdc`, `rdc_eco1`, `rdc_spare` | Z02 on Z01's base | all three signed off in Z01 and Z02, no clean run or `--release` yet |
 | 1.3 | 3ae12f7 | `rdc`, `rdc_eco1` | R13 | yes, both levels, also `--release` |
 | 1.2 | 8a2feae | `rdc` | F08's build, H01 | yes, `--release` |
 | 1.1 | 766e03c (flow of ac4f447) | `rdc` | F08 | yes, also `--release` |
