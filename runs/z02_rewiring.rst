@@ -5,7 +5,8 @@ Run Z02 finished the third ECO 1 build of run Z01 (the stages of commit feb070e 
 database, ``final.odb`` 04199ee7afd3) and signed it off. Sign-off failed on ECO 1's cell bound,
 and two changes to the cell stage followed. The last build (stages of commit cffe477) ran on a
 copy of the same build folder, so the base and ECO 1's synthesis were not built again. Every
-stage ran at its pinned thread count.
+stage ran at its pinned thread count. Commit 15a13b7 then wrote this build's figures into the
+specification's text in the zone start patch, and changed nothing else.
 
 The cell bound
 --------------
@@ -106,7 +107,7 @@ Result
 
 The timing rows are the ECO stages' own reports, which for the last build equal sign-off's
 ``slack`` figures. Sign-off of the last build, ``signoff run signoff/rdc_eco1.toml`` with the
-configuration and patches of commit 15a13b7, passed every check:
+configuration and patches of commit cffe477, passed every check:
 
 ::
 
@@ -124,7 +125,7 @@ read-back, with no model optimistic and at most 0.001 ps pessimistic. The pictur
 The spare level
 ---------------
 
-``make spare`` then put the 26 islands on this ECO 1 (commit 15a13b7's stage). The first route
+``make spare`` then put the 26 islands on this ECO 1 (the stage of commit cffe477). The first route
 left one router marker and the next three left 22, 6 and 3 markers at spares, and each time the
 stage moved the spares at a marker and routed again; the fifth attempt left none. 390 cells
 were added, none moved or removed, and only the 26 tie nets were routed. No tie wire comes

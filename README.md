@@ -28,8 +28,9 @@ every database up to `final.odb` byte for byte, and so did run Z01 (`runs/z01_zo
 whose skew and idle-power figures, measured on that database with the checks of commit 1235ae1,
 are the base's here. `rdc_eco1` and `rdc_spare` carry the zone start mend, and their figures come
 from run Z02 (`runs/z02_rewiring.rst`): ECO 1's stages of commit cffe477 and the spare stage on
-Z01's base database, signed off and checked with the configurations and patches of commit
-15a13b7. Release 1.3 (commit 3ae12f7, run R13) is ECO 1 without the mend.
+Z01's base database, signed off and checked at that commit. Commit 15a13b7 changed only the
+specification's text in the zone start patch, to this build's figures. Release 1.3 (commit
+3ae12f7, run R13) is ECO 1 without the mend.
 
 Timing is signed off with extracted parasitics, 5% derates and 3% setup uncertainty. Every
 target with a figure or a pass is met. A bare "pass" is a check passed in sign-off at that level.
