@@ -14,6 +14,11 @@ below give what each release changed and how it was checked.
      - level
      - run
      - signed off
+   * - 1.4
+     - cdd4c55 (build of 15a13b7)
+     - ``rdc``, ``rdc_eco1``, ``rdc_spare``
+     - R14
+     - yes, at all three levels and with ``--release``
    * - 1.3
      - 3ae12f7
      - ``rdc``, ``rdc_eco1``
@@ -34,6 +39,29 @@ below give what each release changed and how it was checked.
      - ``rdc``
      - F05
      - no, SIGNOFF OPEN
+
+Release 1.4
+-----------
+
+Release 1.4 is commit cdd4c55: F08's layout with ECO 1 and the zone start mend at level
+``rdc_eco1``, and the 26 spare islands on it at level ``rdc_spare``. The mend is
+``eco/zone_start.patch`` on ECO 1's copy. A ZONE_CTRL start that the slave answers OKAY now sets
+BUSY and clears DONE whatever REFCLK_READY shows at its data phase, and a refclk reset that
+arrives in between abandons it with DONE 0, where before the mend the read right after it
+returned BUSY 0, DONE 1 and firmware took the previous count. The bench's zone run sweeps a start
+across a refclk reset at 65 offsets.
+
+ECO 1's cell stage now moves the loads of one base net to a net of the new function where that
+mends a group of changed register inputs, and adds the counterexamples of the named inputs'
+proof to its patterns, so the ECO adds 75 cells (the flags' 58 and the mend's 17) and no hold
+cell. The trunk report takes skew over register pairs with the sign-off derates, and the idle
+power check reads the SS libraries, the targets' conditions: skew is 76.1 ps (setup) and
+77.5 ps (hold) on both ECO levels, and idle power 8.60% (``rdc_eco1``) and 8.62%
+(``rdc_spare``). Run Z02 (``runs/z02_rewiring.rst``) made the layouts, and run R14
+(``runs/r14_release.rst``) made them again from a clean clone of commit 15a13b7 in 2 hours 36
+minutes, byte for byte, with SIGNOFF PASS and passing own checks at every level. The release
+commit differs from 15a13b7 only in documents and a comment, and ``signoff run --release``
+passed at all three levels on that build.
 
 Release 1.3
 -----------

@@ -303,6 +303,18 @@ deck in a sign-off run.
      - 0
      - as F08 and E02
      - 2.451% (VDD)
+   * - :doc:`r14_release`
+     - release 1.4: ``make signoff`` from a clean clone of commit 15a13b7
+     - three levels to GDS, SIGNOFF PASS at ``rdc``, ``rdc_eco1`` and ``rdc_spare`` (also with
+       ``--release``), own checks and the ECO levels' hand-off read-back passing; the databases
+       equal to F08's and Z02's
+     - +8.6 ps (``rdc``), +5.5 ps (``rdc_eco1``), +5.4 ps (``rdc_spare``)
+     - 0
+     - +5.0 ps (FF, shift, ``rdc_spare``)
+     - not run
+     - 0
+     - as F08 and Z02
+     - 2.451% (VDD)
    * - :doc:`z01_zone_start`
      - ECO 1 with the zone start mend on a rebuilt F08 base; skew and idle power at the targets'
        conditions

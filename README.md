@@ -69,6 +69,10 @@ Closed, with each fix in `doc/releases.rst` or its run record:
 
 - The three built levels (`rdc`, `rdc_eco1`, `rdc_spare`) are signed off, and neither ECO moved
   or removed a base cell. `rdc_eco2` is not built.
+- Release 1.4 (run R14, `runs/r14_release.rst`): one `make signoff` from a clean clone of commit
+  15a13b7 made all three databases again byte for byte with SIGNOFF PASS and passing own checks
+  at each level in 2 h 36 min, and `signoff run --release` passed at each level on that build
+  at the release commit. The ECO levels' hand-off views passed their read-back.
 - The zone start fault: ECO 1's copy takes REFCLK_READY out of the start condition and of the
   read-back (`eco/zone_start.patch`), so a start answered OKAY reads BUSY 1, DONE 0 and is then
   abandoned by the reset. The bench's zone run sweeps a start across a refclk reset at 65
@@ -96,11 +100,6 @@ Closed, with each fix in `doc/releases.rst` or its run record:
 
 Open:
 
-- Release 1.4 (the three levels with the mend) is not made. It needs one `make signoff` of the
-  three levels from a clean checkout, then `make eco1-handoff`, `spare-handoff`, their
-  read-backs and `signoff run --release` at each level. The hand-off views of Z02's ECO 1 and
-  spare databases passed their read-back. Release 1.3 (commit 3ae12f7) is ECO 1 without the
-  mend.
 - The cell stage finds changed register inputs by random signatures and proves only those it
   finds or that its settings name (`ECO1_CHANGED_INPUTS`, whose counterexamples then join the
   patterns); a proof over every register input would need no names. Its proof refused two of
@@ -160,7 +159,7 @@ Releases are named by commit. `doc/releases.rst` has the notes of each.
 
 | release | commit | level | run | signed off |
 |---|---|---|---|---|
-| 1.4 (not released) | | `rdc`, `rdc_eco1`, `rdc_spare` | Z02 on Z01's base | all three signed off in Z01 and Z02, no clean run or `--release` yet |
+| 1.4 | cdd4c55 (build of 15a13b7) | `rdc`, `rdc_eco1`, `rdc_spare` | R14 | yes, all three levels, also `--release` |
 | 1.3 | 3ae12f7 | `rdc`, `rdc_eco1` | R13 | yes, both levels, also `--release` |
 | 1.2 | 8a2feae | `rdc` | F08's build, H01 | yes, `--release` |
 | 1.1 | 766e03c (flow of ac4f447) | `rdc` | F08 | yes, also `--release` |
