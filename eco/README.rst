@@ -82,7 +82,20 @@ with the earlier patches applied in its folder as make applies them. For ECO 2::
    make eco2-src
    # edit build/eco2/src, then regenerate its cases
    python3 build/eco2/src/model/gen_cases.py
-   scripts/eco_patch.sh build/eco2/src eco/gain_status.patch build/eco2/src eco/loop_status.patch
+   scripts/eco_patch.sh build/eco2/src eco/gain_status.patch build/eco2/src \
+       eco/loop_status.patch eco/zone_start.patch
+
+and ``zone_start.patch`` came from ECO 1's copy in the same way::
+
+   scripts/eco_patch.sh build/eco/src eco/zone_start.patch build/eco/src eco/loop_status.patch
+
+The script leaves Python caches and the backups and rejects that a ``patch`` run leaves
+(``*.orig``, ``*.rej``) out of the patch, and names on its error output each one left out.
+The only new files in the patches are case files: ``loop_status.patch`` adds the
+``loop_flags`` case and a ``status.hex`` to seven other cases, ``gain_status.patch`` adds the
+``gain_flags`` case, and ``zone_start.patch`` adds none. Written again by the script from clean
+copies (for ``loop_status.patch``, the frozen sources with it applied and the copy's two paths
+set back), ``loop_status.patch`` and ``zone_start.patch`` come out byte for byte.
 
 Note that ``make eco2-src`` builds the copy again whenever a patch or a frozen source changes,
 so edits must be in the patch before that. The case files in a patch come from the copy's

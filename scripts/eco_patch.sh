@@ -23,7 +23,10 @@ trap 'rm -rf "$work"' EXIT
 mkdir "$work/a" "$work/b"
 cp -r $sources "$work/a/"
 (cd "$edited" && cp -r $sources "$work/b/")
+# Python caches, and the backups and rejects that a patch run leaves in an edited copy, are no
+# part of the sources; the ones left out are named
 find "$work" -name __pycache__ -prune -exec rm -rf {} +
+find "$work" -type f \( -name '*.orig' -o -name '*.rej' \) -printf 'left out: %P\n' -delete >&2
 
 # Earlier patches, moved to this copy's folder
 applied=()
